@@ -1,0 +1,27 @@
+// ============================================================================
+// fakeram_256x64.v -- Behavioural model, plain write and registered read
+// ============================================================================
+
+module fakeram_256x64 (
+    output reg  [63:0] rd_out,
+    input  wire [7:0]  addr_in,
+    input  wire        we_in,
+    input  wire [63:0] wd_in,
+    input  wire        clk,
+    input  wire        ce_in
+);
+
+    reg [63:0] memory [0:255];
+
+    // Write replaces the word, read data holds while idle or writing
+    always @(posedge clk) begin
+        if (ce_in) begin
+            if (we_in) begin
+                memory[addr_in] <= wd_in;
+            end else begin
+                rd_out <= memory[addr_in];
+            end
+        end
+    end
+
+endmodule

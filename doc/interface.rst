@@ -293,8 +293,9 @@ that either stream has begun becomes the stop event. Each stream then keeps
 accepting beats until it has received the end of the stop event, or until
 it is between events and its next beat carries a tag after the stop event
 (``(tag - stop) mod 32`` of 1 to 16). ``STATUS.IDLE`` is set when intake has
-stopped on both streams and no track or hit word is in flight. Intake is
-stopped after reset until ``RUN`` is set, and ``IDLE`` is then set.
+stopped on both streams and no track or hit word is in flight. If neither
+stream has begun an event since reset, intake stops at once. After reset
+``RUN`` is clear, intake is stopped and ``IDLE`` is set.
 
 4. Registers
 ============

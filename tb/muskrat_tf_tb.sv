@@ -279,6 +279,9 @@ module muskrat_tf_tb;
         @(negedge clk);
       end
       track_waiting = 0;
+      // A segment can start while clk is high, and a beat set up then would
+      // be withdrawn at the falling edge before any rising edge samples it.
+      if (clk) @(negedge clk);
       trk_in_tdata  = line[255:0];
       trk_in_tlast  = line[264];
       trk_in_tuser  = line[265];
@@ -307,6 +310,7 @@ module muskrat_tf_tb;
         @(negedge clk);
       end
       hit_waiting = 0;
+      if (clk) @(negedge clk);
       hit_tdata  = line[63:0];
       hit_tkeep  = line[71:64];
       hit_tuser  = line[82:72];
@@ -725,8 +729,11 @@ module muskrat_tf_tb;
     abort_streams = 1;
     @(negedge clk);
     rst_n = 1'b1;
+    // The drivers of the interrupted segment resume at this same edge, so the
+    // abort is held until they have ended. Otherwise one of them carries on
+    // and moves the shared beat index along with the new driver.
+    wait (!track_busy && !hit_busy);
     abort_streams = 0;
-    #0;
     start_segment(resumed);
 
     // an access in the first pclk cycle after the reset may be refused but never misapplied

@@ -3,7 +3,7 @@
 // ============================================================================
 
 module muskrat_tf #(
-    parameter int FIT_LANES = 16
+    parameter int FIT_LANES = 8
 ) (
     // Core clock and reset
     input  logic         clk,

@@ -31,6 +31,7 @@ module muskrat_tf_tb;
   localparam int HOOK_READY_ON     = 5;
   localparam int HOOK_WORKLOAD     = 6;
   localparam int HOOK_BLOCK_RATE   = 7;
+  localparam int HOOK_LATENCY      = 8;
 
   localparam logic [11:0] REG_CTRL    = 12'h000;
   localparam logic [11:0] REG_STATUS  = 12'h004;
@@ -450,6 +451,7 @@ module muskrat_tf_tb;
         last_output_cycle = cycle + 1;
         if (expected_segment(expected_index) == measured_segment) trace_beat(cycle + 1 - track_start_cycle);
         if (trk_out_tuser && !trk_out_tlast) fail("empty event beat without tlast");
+        if (trk_out_tlast && expected_segment(expected_index) == latency_segment) check_latency();
         if (trk_out_tlast) check_event();
       end
     end else out_waiting = 0;
@@ -636,6 +638,37 @@ module muskrat_tf_tb;
       if (trace_errors == 0 && trace_index == trace_count)
         $display("workload trace matches %0d recorded beats", trace_count);
     end else $display("note: tests/cases/workload_trace.hex absent, trace comparison skipped");
+  endtask
+
+  // Lone events of one class read as many words in each layer, so their last result must
+  // leave at the same distance from their last track. A scan that reads another number of
+  // words shows here, although the nearest hit and the result are the same.
+  int     latency_segment;
+  int     latency_class [$];
+  int     latency_event;
+  longint class_latency [int];
+  longint last_track_cycle;
+
+  always @(negedge clk) begin
+    #0.1;
+    if (trk_in_tvalid && trk_in_tready && trk_in_tlast) last_track_cycle = cycle + 1;
+  end
+
+  task automatic check_latency();
+    longint latency;
+    int     group;
+    latency = cycle + 1 - last_track_cycle;
+    if (latency_event >= latency_class.size()) begin
+      fail($sformatf("latency: event %0d has no class", latency_event));
+      return;
+    end
+    group = latency_class[latency_event];
+    $display("latency: event %0d class %0d, %0d cycles", latency_event, group, latency);
+    if (!class_latency.exists(group)) class_latency[group] = latency;
+    else if (class_latency[group] != latency)
+      fail($sformatf("latency: event %0d of class %0d takes %0d cycles, an earlier one %0d",
+                     latency_event, group, latency, class_latency[group]));
+    latency_event++;
   endtask
 
   // hit loading rate per event when one layer follows another; the first beats of an event may
@@ -833,6 +866,10 @@ module muskrat_tf_tb;
       HOOK_READY_ON:     ready_random = 0;
       HOOK_WORKLOAD:     measured_segment = int'(parameters[0]);
       HOOK_BLOCK_RATE:   block_measure = 1;
+      HOOK_LATENCY: begin
+        latency_segment = int'(parameters[0]);
+        for (int i = 1; i < parameters.size(); i++) latency_class.push_back(int'(parameters[i]));
+      end
       default:           fail($sformatf("unknown hook %0d", number));
     endcase
     parameters.delete();
@@ -900,6 +937,9 @@ module muskrat_tf_tb;
     events_checked = 0;
     expected_index = 0;
     measured_segment = -1;
+    latency_segment = -1;
+    latency_event = 0;
+    last_track_cycle = 0;
     trace_index = 0;
     trace_errors = 0;
     ready_random = 0;

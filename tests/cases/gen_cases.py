@@ -40,6 +40,7 @@ HOOK_BACKPRESSURE = 4
 HOOK_READY_ON     = 5
 HOOK_WORKLOAD     = 6
 HOOK_BLOCK_RATE   = 7
+HOOK_LATENCY      = 8
 
 SECTOR_DIRECT = 5
 SECTOR_WORK_A = 37
@@ -423,6 +424,13 @@ def plain_layers(rng, g, layers=(0, 1, 2, 3), offset=0):
     return slots
 
 
+def scan_words(words, prediction):
+    """Words that the hit search reads in a slot."""
+    for index, word in enumerate(words):
+        if (word[-1] & 0xFFF) >= prediction or index == len(words) - 1:
+            return index + 1
+
+
 def case_directed(sectors, rng):
     case = Case("directed", rng)
     windows = (200, 100, 150, 4095)
@@ -504,6 +512,28 @@ def case_directed(sectors, rng):
     case.configure(windows)
     tracks, hits = random_events(rng, case.memory, tag + 3, 2, [SECTOR_DIRECT], 12, windows)
     case.run_segment(tracks, hits)
+
+    # lone tracks whose strip layer 2 scan stops on hit 3 of a word while hit 1 is below
+    # the prediction; each event is paired with one that reads as many words
+    windows = (4095, 4095, 4095, 4095)
+    case.configure(windows)
+    prediction = 2000
+    below = [[1000, 1100, 1200, 1300], [1400, 1500, 1600, 1700]]
+    at_end = [1900, 1950, 2003, 2020]
+    above = [2001, 2005, 2010, 2020]
+    track_beats, hit_beats, classes = [], [], []
+    for number, before in enumerate(below[:depth] for depth in range(3) for _ in range(2)):
+        layer2 = before + [above if number % 2 == 0 else at_end, [2100, 2200, 2300, 2400]]
+        g = [*pixel_g(1, 2, 1500), 5 * 4096 + 1000, 9 * 4096 + prediction, 3 * 4096 + 2000]
+        slots = plain_layers(rng, g, (0, 1, 3))
+        slots[(2, 9)] = [hit for word in layer2 for hit in word]
+        t, h = direct_event(rng, (tag + 5 + number) % 32, [(g, None, None)], slots)
+        track_beats += t
+        hit_beats += h
+        classes.append(scan_words(layer2, prediction))
+    assert classes == [1, 1, 2, 2, 3, 3], classes
+    case.hook(HOOK_LATENCY, case.segment + 1, *classes)
+    case.run_segment(track_beats, hit_beats, track_gaps=[255] * len(track_beats))
     case.check_counters()
     return case
 
@@ -877,6 +907,24 @@ def case_run_stop(sectors, rng):
         hit_end = sum(h for _, h in per_event[:stop_events])
         case.hook(HOOK_STOP_INSIDE, segment, track_hold, hit_hold, track_end, hit_end, stop_events)
         case.op(OP_SEG_WAIT, 0, segment)
+
+    # tracks inside event 2 while hits wait before event 1, whose tag is one before the stop
+    # event, so the hit stream takes events 1 and 2
+    sizes = (6, 1, 6, 6, 6)
+    per_event = []
+    track_beats, hit_beats = [], []
+    for number, size in enumerate(sizes):
+        t, h = random_event(rng, case.memory, 20 + number, [SECTOR_WORK_A], size, windows)
+        per_event.append((len(t), len(h)))
+        track_beats += t
+        hit_beats += h
+    segment = case.add_segment(track_beats, hit_beats)
+    track_hold = sum(t for t, _ in per_event[:2]) + 2
+    hit_hold = per_event[0][1]
+    track_end = sum(t for t, _ in per_event[:3])
+    hit_end = sum(h for _, h in per_event[:3])
+    case.hook(HOOK_STOP_INSIDE, segment, track_hold, hit_hold, track_end, hit_end, 3)
+    case.op(OP_SEG_WAIT, 0, segment)
     case.check_counters()
     return case
 

@@ -8,8 +8,9 @@ extra layers (one pixel, three strip), searches each layer's hit bank for the
 nearest hit, fits all 12 layers with a linear fit and removes duplicate
 tracks before the results leave. The block is hardened as one partition,
 ``muskrat_tf``, in ASAP7 with routing on M1 to M7. It runs at 962 MHz
-(1.0395 ns) and holds about 52,000 cells and 14 SRAM macros. With 16 fit
-lanes it takes one track every 17 cycles.
+(1.0395 ns) and holds about 62,000 logic cells and 14 SRAM macros. With
+the 8 fit lanes chosen at the first synthesis it takes one track every 34
+cycles, and with 16 lanes it would take one every 17.
 
 The ports, word layouts, registers and the ordering rules that are visible
 outside the block are given in *Muskrat-TF port and register interface* and
@@ -69,8 +70,8 @@ Stage Unit                 Work per track                                 Cycles
                            13-bit constants
 3     ``hit_search``       4 layer scanners, one bank read a step,        2 to 6
                            at most 4 steps
-4     ``fit``              16 lanes, 11 coordinates, 5 residuals and an   17
-                           offset, 18-bit constants
+4     ``fit``              8 lanes, 11 coordinates, 5 residuals and an    34
+                           offset, 18-bit constants (17 with 16 lanes)
 5     ``chi_square``       square and sum 11 constraint terms, one a      11
                            cycle
 6     ``duplicate_filter`` compare 12 hit IDs with 8 entries, flush at    3, and 8 to
@@ -544,24 +545,34 @@ SLVT cells are at most 35% of all cells. LVT and RVT cells are used freely.
 10. Size
 ========
 
-The table gives the planned size of each unit at 16 fit lanes, as logic
-cells of the synthesized netlist without buffers. Hold buffers, about
-3,300, come on top. The synthesized figures are entered at the first
-synthesis.
+The plan sized each unit at 16 fit lanes, as logic cells of the synthesized
+netlist without buffers and ties. The first synthesis (ORFS, ASAP7 slow
+corner, hierarchy kept) gave 76,434 logic cells with 16 lanes and 61,601
+with 8. Eight lanes are the nearer to the planned 52,000, so ``FIT_LANES``
+is 8 and the block takes one track every 34 cycles. Neither count is near
+the plan, so the planned size is corrected to the measured 61,600 logic
+cells. Hold buffers, about 3,300, come on top. The table gives the measured
+count of each unit at 8 lanes beside the plan.
 
-=================================================== ========= ================
+=================================================== ========= ===========
 Unit                                                Planned   Synthesized
-=================================================== ========= ================
-``fit``, 16 lanes                                   24,000    not yet measured
-``duplicate_filter``                                8,000     not yet measured
-``hit_search`` with ``hit_input``                   6,000     not yet measured
-``extrapolator``                                    4,000     not yet measured
-``apb_bridge``, ``register_file``, constant access  3,000     not yet measured
-``track_input``, ``intake_control``,                4,500     not yet measured
+=================================================== ========= ===========
+``fit``, 16 lanes in the plan, 8 built              24,000    17,938
+``duplicate_filter``                                8,000     7,413
+``hit_search`` with ``hit_input``                   6,000     13,906
+``extrapolator``                                    4,000     10,155
+``apb_bridge``, ``register_file``, constant access  3,000     2,734
+``track_input``, ``intake_control``,                4,500     9,441
 ``chi_square``, ``track_output``
-clock gates, synchronizers, scan                    2,500     not yet measured
-total                                               52,000    not yet measured
-=================================================== ========= ================
+clock gates, synchronizers, scan                    2,500     12
+total, with 2 cells at the top                      52,000    61,601
+=================================================== ========= ===========
+
+Clock gates are counted in their units, and scan flip-flops replace plain
+ones after synthesis, so the last row holds only the reset synchronizers.
+At 16 lanes the fit comes to about 32,800 cells. The 12,292 flip-flops are
+the largest single share, led by the loader's 1,280 slot counts, the
+duplicate entries and the record registers between units.
 
 11. ECO
 =======

@@ -1,0 +1,336 @@
+# ==============================================================================
+# check_floorplan.tcl: placed design against the floorplan and scan targets
+# ==============================================================================
+
+# Usage: openroad -exit -no_init scripts/check_floorplan.tcl
+#   env DATABASE  placed database (required)
+#   env CONFIG    flow settings (default flow/config.mk)
+#   env BREAK     optional damage for the self-test: orientation, pin, chain
+
+set database $::env(DATABASE)
+set config   [expr {[info exists ::env(CONFIG)] ? $::env(CONFIG) : "flow/config.mk"}]
+set damage   [expr {[info exists ::env(BREAK)] ? $::env(BREAK) : ""}]
+
+read_db $database
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set failures 0
+
+proc fail {message} {
+  upvar #0 failures failures
+  incr failures
+  puts "FAIL: $message"
+}
+
+proc um {value} {
+  upvar #0 dbu dbu
+  return [expr {$value / double($dbu)}]
+}
+
+# ------------------------------------------------------------------------------
+# Self-test damage
+# ------------------------------------------------------------------------------
+
+switch $damage {
+  "" {}
+  orientation {
+    foreach inst [$block getInsts] {
+      if {[string match *u_fit_mem3* [$inst getName]]} {
+        $inst setPlacementStatus PLACED
+        $inst setOrient R0
+      }
+    }
+  }
+  pin {
+    set bterm [$block findBTerm "trk_out_tdata\[0\]"]
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        $box setBounds [expr {[[$block getDieArea] xMin]}] [$box yMin] \
+          [expr {[[$block getDieArea] xMin] + [$box getDX]}] [$box yMax]
+      }
+    }
+  }
+  chain {
+    set found 0
+    foreach inst [$block getInsts] {
+      if {!$found && [string match SDFH* [[$inst getMaster] getName]]} {
+        [$inst findITerm SI] disconnect
+        set found 1
+      }
+    }
+  }
+  default {
+    error "check_floorplan: unknown damage '$damage'"
+  }
+}
+
+# ------------------------------------------------------------------------------
+# Flow settings
+# ------------------------------------------------------------------------------
+
+set settings [dict create]
+set handle [open $config]
+foreach line [split [read $handle] "\n"] {
+  if {[regexp {^\s*export\s+(\w+)\s*=\s*(.*?)\s*$} $line -> key value]} {
+    dict set settings $key $value
+  }
+}
+close $handle
+
+foreach {key wanted} {MIN_ROUTING_LAYER M2 MAX_ROUTING_LAYER M7} {
+  if {![dict exists $settings $key]} {
+    fail "flow setting $key is missing"
+  } elseif {[dict get $settings $key] ne $wanted} {
+    fail "flow setting $key is [dict get $settings $key], expected $wanted"
+  }
+}
+
+# ------------------------------------------------------------------------------
+# Utilization
+# ------------------------------------------------------------------------------
+
+# Starting utilization as the specification defines it: cell area after scan
+# replacement plus macro area, over the core area. Taps, end caps and cells
+# that placement added are left out, so the figure is the one the outline was
+# derived from.
+set core       [$block getCoreArea]
+set core_area  [expr {[um [$core dx]] * [um [$core dy]]}]
+set macro_area 0.0
+set cell_area  0.0
+set macros     {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area   [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+    lappend macros $inst
+  } elseif {[$master getType] eq "CORE" && ![string match *_driver_* [$inst getName]] \
+              && ![regexp {^(TAP|PHY|FILL|place|rebuffer|split|wire|hold|input|output)} [$inst getName]]} {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
+puts [format "utilization %.2f%% (cells %.1f um2, macros %.1f um2, core %.1f um2)" \
+        $utilization $cell_area $macro_area $core_area]
+if {$utilization < 54.0 || $utilization > 58.0} {
+  fail [format "starting utilization %.2f%% is outside 56%% +/- 2" $utilization]
+}
+set aspect [expr {[um [$core dx]] / [um [$core dy]]}]
+if {$aspect < 0.9 || $aspect > 1.1} {
+  fail [format "core aspect ratio %.3f is not near square" $aspect]
+}
+
+# ------------------------------------------------------------------------------
+# Macros: count, row, order, orientation, keep-outs
+# ------------------------------------------------------------------------------
+
+set row_order {u_extrap_mem0 u_extrap_mem1 u_fit_mem0 u_fit_mem1 u_fit_mem2 u_fit_mem3
+               u_fit_mem4 u_fit_mem5 u_fit_mem6 u_fit_mem7}
+set row_x {}
+set row_y {}
+set index 0
+foreach name $row_order {
+  set found [lsearch -all -inline -glob [lmap inst $macros {$inst getName}] *$name*]
+  if {[llength $found] != 1} {
+    fail "macro $name found [llength $found] times"
+    incr index
+    continue
+  }
+  set inst [$block findInst [lindex $found 0]]
+  set wanted [expr {$index % 2 ? "MX" : "R180"}]
+  if {[$inst getOrient] ne $wanted} {
+    fail "$name is [$inst getOrient], expected $wanted"
+  }
+  if {[$inst getMaster] ne [[ord::get_db] findMaster fakeram7_2048x39]} {
+    fail "$name is not a fakeram7_2048x39"
+  }
+  lassign [$inst getLocation] x y
+  lappend row_x $x
+  lappend row_y $y
+  incr index
+}
+if {[llength [lsort -unique $row_y]] > 1} {
+  fail "the constant macros do not stand in one row"
+}
+if {$row_x ne [lsort -integer $row_x]} {
+  fail "the constant macros are not in west-to-east order"
+}
+if {[llength $row_y] && [um [expr {[lindex $row_y 0] - [$core yMin]}]] > 20.0} {
+  fail "the macro row is not along the south of the core"
+}
+
+foreach name {u_bank0 u_bank1 u_bank2 u_bank3} {
+  set found [lsearch -all -inline -glob [lmap inst $macros {$inst getName}] *$name*]
+  if {[llength $found] != 1} {
+    fail "bank $name found [llength $found] times"
+    continue
+  }
+  set inst [$block findInst [lindex $found 0]]
+  set box  [$inst getBBox]
+  if {[um [expr {[$core yMax] - [$box yMax]}]] > 5.0} {
+    fail "bank $name is not on the north edge"
+  }
+}
+
+# Keep-out of half a micron around every macro
+set halo [expr {int(0.5 * $dbu) - 1}]
+foreach macro $macros {
+  set box [$macro getBBox]
+  set xl [expr {[$box xMin] - $halo}]
+  set yl [expr {[$box yMin] - $halo}]
+  set xh [expr {[$box xMax] + $halo}]
+  set yh [expr {[$box yMax] + $halo}]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || [[$inst getMaster] getType] ne "CORE"} continue
+    set cell [$inst getBBox]
+    if {[$cell xMax] > $xl && [$cell xMin] < $xh && [$cell yMax] > $yl && [$cell yMin] < $yh} {
+      fail "[$inst getName] lies in the keep-out of [$macro getName]"
+    }
+  }
+}
+
+# ------------------------------------------------------------------------------
+# Pins by edge and layer
+# ------------------------------------------------------------------------------
+
+set die [$block getDieArea]
+proc edge_of {bterm} {
+  upvar #0 die die
+  set box  [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+  set x    [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y    [expr {([$box yMin] + [$box yMax]) / 2}]
+  set distances [list \
+    west  [expr {$x - [$die xMin]}] east  [expr {[$die xMax] - $x}] \
+    south [expr {$y - [$die yMin]}] north [expr {[$die yMax] - $y}]]
+  set best ""
+  set least ""
+  foreach {edge distance} $distances {
+    if {$least eq "" || $distance < $least} {
+      set least $distance
+      set best  $edge
+    }
+  }
+  return [list $best [[$box getTechLayer] getName]]
+}
+
+set sides {
+  trk_in_*  west
+  trk_out_* east
+  hit_*     north
+  apb_*     south
+  scan_*    south
+  clk       south
+  rst_n     south
+  pclk      south
+  presetn   south
+}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  set name [$bterm getName]
+  if {![llength [$bterm getBPins]]} {
+    fail "port $name has no pin"
+    continue
+  }
+  lassign [edge_of $bterm] edge layer
+  set wanted ""
+  foreach {pattern side} $sides {
+    if {[string match $pattern $name]} {
+      set wanted $side
+      break
+    }
+  }
+  if {$wanted eq ""} {
+    fail "port $name has no assigned edge"
+  } elseif {$edge ne $wanted} {
+    fail "port $name is on the $edge edge, expected $wanted"
+  }
+  if {$layer ni {M2 M3 M4 M5 M6 M7}} {
+    fail "port $name is on $layer, outside M2 to M7"
+  }
+}
+set clock_box [lindex [[lindex [[$block findBTerm clk] getBPins] 0] getBoxes] 0]
+set clock_x   [expr {([$clock_box xMin] + [$clock_box xMax]) / 2.0}]
+set centre    [expr {([$die xMin] + [$die xMax]) / 2.0}]
+if {abs($clock_x - $centre) > 10.0 * $dbu} {
+  fail [format "clk enters %.1f um from the south centre" [um [expr {$clock_x - $centre}]]]
+}
+
+# ------------------------------------------------------------------------------
+# Scan chains
+# ------------------------------------------------------------------------------
+
+# Each chain is followed from its scan_in port through the SI pins to the
+# scan_out port.
+set scan_flops 0
+set reached [dict create]
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]]} {
+    incr scan_flops
+  }
+  if {[regexp {^DFF} [[$inst getMaster] getName]]} {
+    fail "[$inst getName] is not a scan flip-flop"
+  }
+}
+set lengths {}
+for {set chain 0} {$chain < 17} {incr chain} {
+  set port [$block findBTerm "scan_in\[$chain\]"]
+  if {$port eq "NULL"} {
+    fail "scan_in\[$chain\] is missing"
+    continue
+  }
+  set net    [$port getNet]
+  set length 0
+  while {1} {
+    set next ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm getMTerm] ne "NULL" && [[$iterm getMTerm] getName] eq "SI"} {
+        set next [$iterm getInst]
+      }
+    }
+    if {$next eq "" || [dict exists $reached [$next getName]]} break
+    dict set reached [$next getName] $chain
+    incr length
+    set net [[$next findITerm QN] getNet]
+  }
+  lappend lengths $length
+  set out_port [$block findBTerm "scan_out\[$chain\]"]
+  set ends 0
+  foreach iterm [$net getITerms] {
+    set driver [$iterm getInst]
+    if {[[$iterm getMTerm] getIoType] ne "INPUT"} continue
+    foreach output [$driver getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] eq [$out_port getNet]} {
+        set ends 1
+      }
+    }
+  }
+  if {[$net getName] eq [[$out_port getNet] getName]} {
+    set ends 1
+  }
+  if {!$ends} {
+    fail "chain $chain does not end at scan_out\[$chain\]"
+  }
+}
+puts "scan flops $scan_flops, chain lengths $lengths"
+if {[dict size $reached] != $scan_flops} {
+  fail "[expr {$scan_flops - [dict size $reached]}] scan flip-flops are on no chain"
+}
+set core_lengths [lrange $lengths 0 15]
+if {[llength $core_lengths] == 16} {
+  set mean [expr {([join $core_lengths +]) / 16.0}]
+  foreach length $core_lengths {
+    if {abs($length - $mean) > 0.1 * $mean} {
+      fail [format "core chain of %d flops is more than 10%% from the mean %.1f" $length $mean]
+    }
+  }
+}
+
+# ------------------------------------------------------------------------------
+# Verdict
+# ------------------------------------------------------------------------------
+
+if {$failures} {
+  puts "FLOORPLAN CHECK FAIL ($failures)"
+  exit 1
+}
+puts "FLOORPLAN CHECK PASS"

@@ -2,6 +2,7 @@
   "top": "muskrat_tf",
   "files": [
     "rtl/reset_sync.sv",
+    "rtl/reset_stage.sv",
     "rtl/bit_sync.sv",
     "rtl/clock_gate.sv",
     "rtl/sram_2048x39.sv",

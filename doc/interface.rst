@@ -264,11 +264,12 @@ and at no less than 13 words in 17 cycles when one layer is sent as a block.
 
 ``rst_n`` resets the core. It is synchronised into ``clk`` for both its
 assertion and its release, and must be held low for at least four ``clk``
-cycles. Three cycles after ``rst_n`` falls the core is in reset:
-``trk_in_tready``, ``hit_tready`` and ``trk_out_tvalid`` are low, every
-result in flight is lost, and every register of section 4 returns to its
-reset value. Three cycles after ``rst_n`` rises the core leaves reset. SRAM
-contents are kept. After leaving reset each input stream is discarded up to
+cycles. Three cycles after ``rst_n`` falls ``trk_in_tready``,
+``hit_tready`` and ``trk_out_tvalid`` are low, and one cycle later the core
+is in reset: every result in flight is lost, and every register of section
+4 returns to its reset value. The core leaves reset four cycles after
+``rst_n`` rises, and the ports open no earlier than one cycle after that.
+SRAM contents are kept. After leaving reset each input stream is discarded up to
 its first event end (a ``tlast`` beat, or a beat with a tag other than that
 of the first beat received), because the core can not tell whether the
 source was inside an event. A source should therefore send an empty event

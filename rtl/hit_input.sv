@@ -5,6 +5,7 @@
 module hit_input (
     input  logic        clk,
     input  logic        rst,
+    input  logic        port_reset,
     input  logic        scan_en,
 
     // Hit stream
@@ -47,6 +48,7 @@ module hit_input (
     ) u_intake (
         .clk        (clk),
         .rst        (rst),
+        .port_reset (port_reset),
         .scan_en    (scan_en),
         .s_data     ({hit_tdest, hit_tuser[4:0], hit_tkeep, hit_tdata}),
         .s_tag      (hit_tuser[10:6]),

@@ -70,6 +70,81 @@ module muskrat_tf #(
         .reset_out  (apb_rst)
     );
 
+    // A registered copy of the core reset for each unit keeps the reset
+    // tree's delay off the handshake paths. The port gates take the
+    // synchronizer output itself, so a port closes one cycle before its
+    // logic enters reset and opens one cycle after the logic leaves it.
+    logic register_file_rst;
+    logic track_input_rst;
+    logic hit_input_rst;
+    logic intake_control_rst;
+    logic extrapolator_rst;
+    logic hit_search_rst;
+    logic fit_rst;
+    logic chi_square_rst;
+    logic duplicate_filter_rst;
+    logic track_output_rst;
+
+    reset_stage u_register_file_reset (
+        .clk       (clk),
+        .reset_in  (rst),
+        .reset_out (register_file_rst)
+    );
+
+    reset_stage u_track_input_reset (
+        .clk       (clk),
+        .reset_in  (rst),
+        .reset_out (track_input_rst)
+    );
+
+    reset_stage u_hit_input_reset (
+        .clk       (clk),
+        .reset_in  (rst),
+        .reset_out (hit_input_rst)
+    );
+
+    reset_stage u_intake_control_reset (
+        .clk       (clk),
+        .reset_in  (rst),
+        .reset_out (intake_control_rst)
+    );
+
+    reset_stage u_extrapolator_reset (
+        .clk       (clk),
+        .reset_in  (rst),
+        .reset_out (extrapolator_rst)
+    );
+
+    reset_stage u_hit_search_reset (
+        .clk       (clk),
+        .reset_in  (rst),
+        .reset_out (hit_search_rst)
+    );
+
+    reset_stage u_fit_reset (
+        .clk       (clk),
+        .reset_in  (rst),
+        .reset_out (fit_rst)
+    );
+
+    reset_stage u_chi_square_reset (
+        .clk       (clk),
+        .reset_in  (rst),
+        .reset_out (chi_square_rst)
+    );
+
+    reset_stage u_duplicate_filter_reset (
+        .clk       (clk),
+        .reset_in  (rst),
+        .reset_out (duplicate_filter_rst)
+    );
+
+    reset_stage u_track_output_reset (
+        .clk       (clk),
+        .reset_in  (rst),
+        .reset_out (track_output_rst)
+    );
+
     // ------------------------------------------------------------------------
     // Configuration
     // ------------------------------------------------------------------------
@@ -126,7 +201,7 @@ module muskrat_tf #(
 
     register_file u_register_file (
         .clk                  (clk),
-        .rst                  (rst),
+        .rst                  (register_file_rst),
         .scan_en              (scan_en),
         .access_request       (access_request),
         .access_write         (access_write),
@@ -201,7 +276,8 @@ module muskrat_tf #(
 
     track_input u_track_input (
         .clk            (clk),
-        .rst            (rst),
+        .rst            (track_input_rst),
+        .port_reset     (rst),
         .scan_en        (scan_en),
         .trk_in_tdata   (trk_in_tdata),
         .trk_in_tuser   (trk_in_tuser),
@@ -229,7 +305,8 @@ module muskrat_tf #(
 
     hit_input u_hit_input (
         .clk            (clk),
-        .rst            (rst),
+        .rst            (hit_input_rst),
+        .port_reset     (rst),
         .scan_en        (scan_en),
         .hit_tdata      (hit_tdata),
         .hit_tkeep      (hit_tkeep),
@@ -260,7 +337,7 @@ module muskrat_tf #(
 
     intake_control u_intake_control (
         .clk            (clk),
-        .rst            (rst),
+        .rst            (intake_control_rst),
         .run            (run),
         .trk_beat       (trk_beat),
         .trk_beat_tag   (trk_beat_tag),
@@ -299,7 +376,7 @@ module muskrat_tf #(
 
     extrapolator u_extrapolator (
         .clk                  (clk),
-        .rst                  (rst),
+        .rst                  (extrapolator_rst),
         .in_valid             (track_valid),
         .in_ready             (track_ready),
         .in_sector            (track_sector),
@@ -350,7 +427,7 @@ module muskrat_tf #(
 
     hit_search u_hit_search (
         .clk               (clk),
-        .rst               (rst),
+        .rst               (hit_search_rst),
         .scan_en           (scan_en),
         .in_valid          (predicted_valid),
         .in_ready          (predicted_ready),
@@ -416,7 +493,7 @@ module muskrat_tf #(
 
     fit #(.FIT_LANES(FIT_LANES)) u_fit (
         .clk                (clk),
-        .rst                (rst),
+        .rst                (fit_rst),
         .scan_en            (scan_en),
         .in_valid           (searched_valid),
         .in_ready           (searched_ready),
@@ -471,7 +548,7 @@ module muskrat_tf #(
 
     chi_square u_chi_square (
         .clk           (clk),
-        .rst           (rst),
+        .rst           (chi_square_rst),
         .result_valid  (lane_valid),
         .result_value  (lane_value),
         .result_first  (lane_first),
@@ -516,7 +593,7 @@ module muskrat_tf #(
 
     duplicate_filter u_duplicate_filter (
         .clk               (clk),
-        .rst               (rst),
+        .rst               (duplicate_filter_rst),
         .scan_en           (scan_en),
         .in_valid          (result_valid),
         .in_ready          (result_ready),
@@ -543,7 +620,9 @@ module muskrat_tf #(
 
     track_output u_track_output (
         .clk            (clk),
-        .rst            (rst),
+        .rst            (track_output_rst),
+        .port_reset     (rst),
+        .scan_en        (scan_en),
         .in_valid       (kept_valid),
         .in_ready       (kept_ready),
         .in_data        (kept_data),

@@ -7,6 +7,7 @@ module stream_intake #(
 ) (
     input  logic             clk,
     input  logic             rst,
+    input  logic             port_reset,
     input  logic             scan_en,
 
     // Port side
@@ -51,7 +52,7 @@ module stream_intake #(
     logic             edge_done;
     logic             edge_clock;
 
-    assign s_ready = ready_q & ~rst;
+    assign s_ready = ready_q & ~port_reset;
     assign accept  = s_valid & s_ready;
 
     clock_gate u_edge_gate (

@@ -5,6 +5,7 @@
 module track_input (
     input  logic         clk,
     input  logic         rst,
+    input  logic         port_reset,
     input  logic         scan_en,
 
     // Track stream
@@ -46,6 +47,7 @@ module track_input (
     ) u_intake (
         .clk        (clk),
         .rst        (rst),
+        .port_reset (port_reset),
         .scan_en    (scan_en),
         .s_data     (trk_in_tdata[250:0]),
         .s_tag      (trk_in_tdata[255:251]),

@@ -5,6 +5,7 @@
 module track_output (
     input  logic         clk,
     input  logic         rst,
+    input  logic         port_reset,
     input  logic         scan_en,
 
     // Record from duplicate removal
@@ -141,8 +142,8 @@ module track_output (
         skid_last  <= event_end;
     end
 
-    assign in_ready       = ready_q & ~rst;
-    assign trk_out_tvalid = (count != 2'd0) & ~rst;
+    assign in_ready       = ready_q;
+    assign trk_out_tvalid = (count != 2'd0) & ~port_reset;
     assign trk_out_tdata  = {23'd0, head_word};
     assign trk_out_tuser  = head_empty;
     assign trk_out_tlast  = head_last;

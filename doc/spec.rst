@@ -395,7 +395,9 @@ The outline is near square. Its core area is the standard-cell area of the
 netlist at floorplan, after scan replacement, plus the macro area, divided by
 the starting utilization of 0.56. The outline is fixed at RTL freeze from the
 measured cell area. The table gives the derivation with the planned cell
-area and leaves the measured figures to be entered.
+area and with the cell area measured on the floorplan of run r03, whose
+starting utilization is 55.6%. The core was sized from an estimate of
+10,156 um2 made from the synthesized netlist before scan replacement.
 
 ====================================================================== ================
 Item                                                                   Value
@@ -406,8 +408,8 @@ macro area                                                             36,678.74
 standard-cell area, plan estimate                                      7,300 um2
 core area at 0.56, plan estimate                                       78,533 um2
 core side, plan estimate                                               280.2 um
-standard-cell area after scan replacement, measured at first synthesis not yet measured
-core side, measured at first synthesis                                 not yet measured
+standard-cell area after scan replacement, measured at 8 lanes         9,846 um2
+core side (5,355 sites by 1,071 rows)                                289.17 um
 ====================================================================== ================
 
 8.2 Macro row
@@ -418,25 +420,27 @@ long. Each macro is turned so that its read data faces the band above the
 row, which puts its address and clock pins at the south end of its channel.
 The two extrapolation macros face each other across the extrapolator
 channel, and the eight fit macros follow as four facing pairs, each around
-the channel that carries its four fit lanes. Neighbouring pairs stand back
-to back, 1.0 um apart, and the outer macros sit at the core edge. Each of
-the five channels is therefore ``(W - 203.3 - 4 x 1.0) / 5`` wide for a core
-width ``W``, which is 14.6 um at the estimated 280.2 um. The table gives the
-row from west to east at that width.
+the channel that carries its fit lanes. Neighbouring pairs stand back to
+back with 0.946 um between them, and the outer macros sit at the core edge.
+Each of the five channels is therefore ``(W - 203.3 - 4 x 0.946) / 5`` wide
+for a core width ``W``, which is 16.39 um at the 289.17 um core. The table
+gives the row from west to east as placed by the floorplan script, with x
+measured from the core's west edge. The row's lower edge is 10.8 um above
+the core's.
 
 ================== =========== ============== ===========================
 Instance           Orientation x (um)         Channel to the east
 ================== =========== ============== ===========================
-``u_extrap_mem0``  S           0.00           extrapolator
-``u_extrap_mem1``  FS          34.92          back to back
-``u_fit_mem0``     S           56.25          lanes 0 to 3
-``u_fit_mem1``     FS          91.17          back to back
-``u_fit_mem2``     S           112.50         lanes 4 to 7
-``u_fit_mem3``     FS          147.41         back to back
-``u_fit_mem4``     S           168.74         lanes 8 to 11
-``u_fit_mem5``     FS          203.66         back to back
-``u_fit_mem6``     S           224.99         lanes 12 to 15
-``u_fit_mem7``     FS          259.91         core edge
+``u_extrap_mem0``  S           0.000          extrapolator
+``u_extrap_mem1``  FS          36.720         back to back
+``u_fit_mem0``     S           57.996         lanes 0 and 1
+``u_fit_mem1``     FS          94.716         back to back
+``u_fit_mem2``     S           116.046        lanes 2 and 3
+``u_fit_mem3``     FS          152.766        back to back
+``u_fit_mem4``     S           174.042        lanes 4 and 5
+``u_fit_mem5``     FS          210.762        back to back
+``u_fit_mem6``     S           232.092        lanes 6 and 7
+``u_fit_mem7``     FS          268.812        core edge
 ================== =========== ============== ===========================
 
 Orientation S (rotated 180 degrees) puts the pins on the east side and FS

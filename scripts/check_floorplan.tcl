@@ -42,13 +42,7 @@ switch $damage {
     }
   }
   pin {
-    set bterm [$block findBTerm "trk_out_tdata\[0\]"]
-    foreach bpin [$bterm getBPins] {
-      foreach box [$bpin getBoxes] {
-        $box setBounds [expr {[[$block getDieArea] xMin]}] [$box yMin] \
-          [expr {[[$block getDieArea] xMin] + [$box getDX]}] [$box yMax]
-      }
-    }
+    place_pin -pin_name "trk_out_tdata\[0\]" -layer M4 -location {0.5 150.0} -pin_size {0.072 0.5}
   }
   chain {
     set found 0
@@ -260,7 +254,41 @@ if {abs($clock_x - $centre) > 10.0 * $dbu} {
 # ------------------------------------------------------------------------------
 
 # Each chain is followed from its scan_in port through the SI pins to the
-# scan_out port.
+# scan_out port. Buffers and inverters that repair added on the way are
+# passed through.
+proc scan_sinks {net} {
+  set flops {}
+  set ports {}
+  set pending [list $net]
+  set seen [dict create]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    if {[dict exists $seen [$net getName]]} continue
+    dict set seen [$net getName] 1
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "OUTPUT"} {
+        lappend ports [$bterm getName]
+      }
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst   [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[[$iterm getMTerm] getName] eq "SI"} {
+        lappend flops $inst
+      } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend pending [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  return [list $flops $ports]
+}
+
 set scan_flops 0
 set reached [dict create]
 foreach inst [$block getInsts] {
@@ -274,54 +302,49 @@ foreach inst [$block getInsts] {
 set lengths {}
 for {set chain 0} {$chain < 17} {incr chain} {
   set port [$block findBTerm "scan_in\[$chain\]"]
-  if {$port eq "NULL"} {
-    fail "scan_in\[$chain\] is missing"
+  if {$port eq "NULL" || [$port getNet] eq "NULL"} {
+    fail "scan_in\[$chain\] is missing or unconnected"
+    lappend lengths 0
     continue
   }
   set net    [$port getNet]
   set length 0
+  set ends   {}
   while {1} {
-    set next ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm getMTerm] ne "NULL" && [[$iterm getMTerm] getName] eq "SI"} {
-        set next [$iterm getInst]
-      }
+    lassign [scan_sinks $net] flops ports
+    if {[llength $flops] > 1} {
+      fail "chain $chain forks after $length flops"
     }
-    if {$next eq "" || [dict exists $reached [$next getName]]} break
+    if {![llength $flops]} {
+      set ends $ports
+      break
+    }
+    set next [lindex $flops 0]
+    if {[dict exists $reached [$next getName]]} {
+      fail "chain $chain reaches [$next getName] twice"
+      break
+    }
     dict set reached [$next getName] $chain
     incr length
     set net [[$next findITerm QN] getNet]
   }
   lappend lengths $length
-  set out_port [$block findBTerm "scan_out\[$chain\]"]
-  set ends 0
-  foreach iterm [$net getITerms] {
-    set driver [$iterm getInst]
-    if {[[$iterm getMTerm] getIoType] ne "INPUT"} continue
-    foreach output [$driver getITerms] {
-      if {[$output isOutputSignal] && [$output getNet] eq [$out_port getNet]} {
-        set ends 1
-      }
-    }
-  }
-  if {[$net getName] eq [[$out_port getNet] getName]} {
-    set ends 1
-  }
-  if {!$ends} {
-    fail "chain $chain does not end at scan_out\[$chain\]"
+  if {"scan_out\[$chain\]" ni $ends} {
+    fail "chain $chain does not reach scan_out\[$chain\]"
   }
 }
 puts "scan flops $scan_flops, chain lengths $lengths"
 if {[dict size $reached] != $scan_flops} {
   fail "[expr {$scan_flops - [dict size $reached]}] scan flip-flops are on no chain"
 }
-set core_lengths [lrange $lengths 0 15]
-if {[llength $core_lengths] == 16} {
-  set mean [expr {([join $core_lengths +]) / 16.0}]
-  foreach length $core_lengths {
-    if {abs($length - $mean) > 0.1 * $mean} {
-      fail [format "core chain of %d flops is more than 10%% from the mean %.1f" $length $mean]
-    }
+set total 0
+foreach length [lrange $lengths 0 15] {
+  incr total $length
+}
+set mean [expr {$total / 16.0}]
+foreach length [lrange $lengths 0 15] {
+  if {abs($length - $mean) > 0.1 * $mean} {
+    fail [format "core chain of %d flops is more than 10%% from the mean %.1f" $length $mean]
   }
 }
 

@@ -1,0 +1,70 @@
+# Muskrat-TF
+
+Muskrat-TF is the second-stage track fitter of one tower of a track trigger.
+It takes fitted 8-layer tracks from the first stage, predicts where each
+track crosses four extra layers, searches those layers' hit banks for the
+nearest hit, refits all 12 layers with a linear fit, removes duplicate
+tracks and sends the results on. The block is `muskrat_tf`, implemented flat
+in ASAP7 at 962 MHz with 14 SRAM macros, from hand-written SystemVerilog
+through OpenROAD-flow-scripts with the project's own floorplan, grid, scan
+and clock scripts.
+
+![Placed layout](runs/placed.png)
+
+## Status
+
+The design is **not signed off**. It is placed on the designed floorplan and
+meets the placed-timing gate. Clock tree, routing and the full sign-off run
+have not been completed. The table gives every target against its measured
+result, with the commit and run that produced it.
+
+| Target | Limit | Measured | Commit, run | State |
+|---|---|---|---|---|
+| Core clock at SS, 5% OCV | 1.0395 ns, WNS >= 0 after routing | placed WNS see runs/runs.rst | see runs/runs.rst | open: not routed |
+| Placed setup slack at SS (plan gate) | no worse than -52 ps | see runs/runs.rst | see runs/runs.rst | see runs/runs.rst |
+| Sustained rate | 17 cycles a track (locked, 16 lanes) | 33.99 at `FIT_LANES` 8 | 7bbc808, bench workload | open: pending row, the locked goal assumes 16 lanes |
+| Logic cells | plan 52,000 | 61,601 at 8 lanes (76,434 at 16) | bc2ee3d, r01 | planned size corrected in the specification |
+| Starting utilization | 56% | 55.64% | 55219b9, r03 | closed |
+| Testbench on RTL | BENCH PASS in every run | 10 of 10 runs pass | f4f8fb1, `make bench` | closed |
+| Workload trace against the plain loop | cycle for cycle | 224 of 224 beats | f4f8fb1, bench workload | closed |
+| Mutants | 26 of 30, 14 of 20 | passed, 2 survivors now tested | 7bbc808, `make mutants` | closed |
+| Coverage | 90% lines and branches | passed | 7bbc808, `make mutants` | closed |
+| SLVT share | at most 35% of cells | see runs/runs.rst | | open |
+| IR drop | 3% per rail | not measured | | open |
+| Hold at FF | met | not measured | | open |
+| DRC, LVS | clean | not run | | open |
+
+## Layout of the repository
+
+| Path | Contents |
+|---|---|
+| `rtl/` | RTL, one module per file |
+| `sim/` | simulation models of the two SRAM macros (plain write) and the ICG cell |
+| `tb/`, `tests/cases/` | self-checking testbench, generated cases with their generator, recorded workload trace |
+| `model/` | reference model |
+| `constraints/` | SDC for the `func` and `shift` modes |
+| `flow/` | ORFS settings, outline, floorplan, pins, power grid, scan scripts |
+| `scripts/` | own checks: floorplan and scan targets, SLVT share |
+| `signoff/` | sign-off configuration and the locked limits |
+| `doc/` | specification, port and register interface, design review |
+| `runs/` | run table, run records, layout picture |
+
+## Tools
+
+The project needs OpenROAD-flow-scripts with the ASAP7 platform (`$FLOW_HOME`),
+Yosys with `read_slang`, OpenROAD, Verilator, Icarus Verilog and Python 3,
+and the installed `signoff` command, which is the project's sign-off.
+
+## Use
+
+| Command | Result |
+|---|---|
+| `make bench` | lock, design and testbench checks on the RTL |
+| `make mutants` | mutants and coverage |
+| `make synth`, `make floorplan`, `make place` | flow stages; each reruns when the content of its inputs changes |
+| `make early` | sign-off constraint and tap checks on the placed database |
+| `make check-floorplan` | floorplan and scan targets, and the same check failing on damaged copies |
+| `make vt-share` | SLVT share of the placed cells |
+| `make ci` | all of the above, as CI runs it |
+
+The test command is `.ci/run`, which runs `make ci`.

@@ -67,6 +67,81 @@ $(STAMPS)/place.$(PLACE_DIGEST): $(STAMPS)/floorplan.$(FLOORPLAN_DIGEST)
 	cp $(RESULTS)/3_place.odb $(VIEWS)/placed.odb
 	touch $@
 
+# ------------------------------------------------------------------------------
+# Clock tree to final views
+# ------------------------------------------------------------------------------
+
+# The later stages read flow/backend.mk, which includes flow/config.mk, so
+# that their settings leave the synthesis digest alone. A stage without
+# inputs of its own takes the digest of the stage before it.
+BACKEND  = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/backend.mk \
+           WORK_HOME=$(WORK) NUM_CORES=4 DONT_USE_CELLS='$(DONT_USE)'
+
+CTS_INPUTS   = flow/backend.mk flow/cts_prepare.tcl flow/cts_repair.tcl flow/timing_summary.tcl
+FINAL_INPUTS = flow/final_timing.tcl
+VIEWS_INPUTS = flow/views.tcl
+
+CTS_DIGEST   := $(call digest,$(PLACE_DIGEST),$(CTS_INPUTS))
+FINAL_DIGEST := $(call digest,$(CTS_DIGEST),$(FINAL_INPUTS))
+VIEWS_DIGEST := $(call digest,$(FINAL_DIGEST),$(VIEWS_INPUTS))
+
+.PHONY: cts grt route final views clocks
+
+cts: $(STAMPS)/cts.$(CTS_DIGEST)
+
+$(STAMPS)/cts.$(CTS_DIGEST): $(STAMPS)/place.$(PLACE_DIGEST)
+	rm -f $(STAMPS)/cts.* $(STAMPS)/grt.* $(STAMPS)/route.* $(STAMPS)/final.* $(STAMPS)/views.*
+	$(BACKEND) do-cts
+	cp $(RESULTS)/4_cts.odb $(VIEWS)/cts.odb
+	touch $@
+
+grt: $(STAMPS)/grt.$(CTS_DIGEST)
+
+$(STAMPS)/grt.$(CTS_DIGEST): $(STAMPS)/cts.$(CTS_DIGEST)
+	rm -f $(STAMPS)/grt.* $(STAMPS)/route.* $(STAMPS)/final.* $(STAMPS)/views.*
+	$(BACKEND) do-5_1_grt
+	cp $(RESULTS)/5_1_grt.odb $(VIEWS)/grt.odb
+	touch $@
+
+route: $(STAMPS)/route.$(CTS_DIGEST)
+
+$(STAMPS)/route.$(CTS_DIGEST): $(STAMPS)/grt.$(CTS_DIGEST)
+	rm -f $(STAMPS)/route.* $(STAMPS)/final.* $(STAMPS)/views.*
+	$(BACKEND) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	cp $(RESULTS)/5_route.odb $(VIEWS)/routed.odb
+	touch $@
+
+final: $(STAMPS)/final.$(FINAL_DIGEST)
+
+$(STAMPS)/final.$(FINAL_DIGEST): $(STAMPS)/route.$(CTS_DIGEST)
+	rm -f $(STAMPS)/final.* $(STAMPS)/views.*
+	$(BACKEND) do-finish
+	$(BACKEND) do-gds
+	cp $(RESULTS)/6_final.odb $(VIEWS)/final.odb
+	cp $(RESULTS)/6_final.gds $(VIEWS)/final.gds
+	cp $(RESULTS)/6_final.v   $(VIEWS)/final.v
+	cp $(RESULTS)/6_final.def $(VIEWS)/final.def
+	touch $@
+
+# One session a corner, the slow one first
+views: $(STAMPS)/views.$(VIEWS_DIGEST)
+
+$(STAMPS)/views.$(VIEWS_DIGEST): $(STAMPS)/final.$(FINAL_DIGEST)
+	rm -f $(STAMPS)/views.*
+	rm -rf $(VIEWS)/views
+	for corner in slow typical fast; do \
+	  $(BACKEND) run RUN_SCRIPT=flow/views.tcl RUN_LOG_NAME_STEM=7_views_$$corner \
+	    VIEW_CORNER=$$corner VIEWS_DIR=$(abspath $(VIEWS))/views \
+	    DATABASE=$(abspath $(RESULTS))/6_final.odb || exit 1; \
+	done
+	cp $(RESULTS)/6_final.v $(VIEWS)/views/muskrat_tf.v
+	touch $@
+
+# Clock insertion and skew of the final layout, against the port bound
+clocks: $(STAMPS)/final.$(FINAL_DIGEST)
+	$(BACKEND) run RUN_SCRIPT=scripts/clock_skew.tcl RUN_LOG_NAME_STEM=7_clock_skew \
+	  DATABASE=$(abspath $(VIEWS))/final.odb
+
 clean:
 	rm -rf $(WORK) $(STAMPS) $(VIEWS)
 
@@ -94,7 +169,7 @@ early: place
 # must fail
 check-floorplan: place
 	DATABASE=$(VIEWS)/placed.odb $(OPENROAD) scripts/check_floorplan.tcl
-	for damage in orientation pin chain; do \
+	for damage in orientation pin chain hierarchy; do \
 	    if DATABASE=$(VIEWS)/placed.odb BREAK=$$damage $(OPENROAD) scripts/check_floorplan.tcl \
 	        > $(BUILD)/check_floorplan_$$damage.log 2>&1; then \
 	        echo "check_floorplan passed a database with a damaged $$damage"; exit 1; \

@@ -5,7 +5,8 @@
 # Usage: openroad -exit -no_init scripts/check_floorplan.tcl
 #   env DATABASE  placed database (required)
 #   env CONFIG    flow settings (default flow/config.mk)
-#   env BREAK     optional damage for the self-test: orientation, pin, chain
+#   env BREAK     optional damage for the self-test: orientation, pin, chain,
+#                 hierarchy
 
 set database $::env(DATABASE)
 set config   [expr {[info exists ::env(CONFIG)] ? $::env(CONFIG) : "flow/config.mk"}]
@@ -50,6 +51,14 @@ switch $damage {
       if {!$found && [string match SDFH* [[$inst getMaster] getName]]} {
         [$inst findITerm SI] disconnect
         set found 1
+      }
+    }
+  }
+  hierarchy {
+    set index 0
+    foreach inst [$block getInsts] {
+      if {[string match {u_hit_search/g_layer\\\[2\\\].u_select/*} [$inst getName]]} {
+        $inst rename "flat_[incr index]"
       }
     }
   }
@@ -180,6 +189,33 @@ foreach macro $macros {
     if {[$cell xMax] > $xl && [$cell xMin] < $xh && [$cell yMax] > $yl && [$cell yMin] < $yh} {
       fail "[$inst getName] lies in the keep-out of [$macro getName]"
     }
+  }
+}
+
+# ------------------------------------------------------------------------------
+# Kept hierarchy: hit_select and the fit broadcast copies
+# ------------------------------------------------------------------------------
+
+# The ECO finds each hit_select by name, and each fit channel keeps its own
+# register copy of the macro address and the broadcast term.
+set prefixes {}
+for {set layer 0} {$layer < 4} {incr layer} {
+  lappend prefixes "u_hit_search/g_layer\\\\\\\[$layer\\\\\\\].u_select/*"
+}
+for {set channel 0} {$channel < 4} {incr channel} {
+  lappend prefixes "u_fit/g_channel\\\\\\\[$channel\\\\\\\].u_channel/address*"
+  lappend prefixes "u_fit/g_channel\\\\\\\[$channel\\\\\\\].u_channel/term*"
+}
+foreach prefix $prefixes {
+  set found 0
+  foreach inst [$block getInsts] {
+    if {[string match $prefix [$inst getName]]} {
+      set found 1
+      break
+    }
+  }
+  if {!$found} {
+    fail "no cell matches $prefix"
   }
 }
 

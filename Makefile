@@ -152,7 +152,7 @@ clean:
 CONFIG   = signoff/muskrat_tf.toml
 OPENROAD = openroad -exit -no_init -threads 4
 
-.PHONY: bench mutants early check-floorplan vt-share ci
+.PHONY: bench mutants early check-floorplan vt-share four-state scan-shift ci
 
 # Testbench on the RTL, then mutants and coverage, each in its own folder
 bench:
@@ -180,6 +180,22 @@ check-floorplan: place
 vt-share: place
 	DATABASE=$(VIEWS)/placed.odb $(OPENROAD) scripts/vt_share.tcl
 
+# No control output unknown after either reset, in Icarus, and the same run
+# failing with one reset removed
+four-state:
+	tests/four_state/run --work $(BUILD)/four_state
+	if tests/four_state/run --drop-reset --work $(BUILD)/four_state_bad > $(BUILD)/four_state_bad.log 2>&1; then \
+	    echo "four_state passed with a reset removed"; exit 1; \
+	fi
+
+# A pattern through every scan chain of the placed netlist, and a cut chain
+# that must fail
+scan-shift: place
+	tests/scan_shift/run $(VIEWS)/placed.odb --work $(BUILD)/scan_shift
+	if tests/scan_shift/run $(VIEWS)/placed.odb --cut 7 --work $(BUILD)/scan_shift_bad > $(BUILD)/scan_shift_bad.log 2>&1; then \
+	    echo "scan_shift passed with chain 7 cut"; exit 1; \
+	fi
+
 ci:
-	$(MAKE) -j 3 bench mutants place
-	$(MAKE) early check-floorplan vt-share
+	$(MAKE) -j 4 bench mutants four-state place
+	$(MAKE) early check-floorplan vt-share scan-shift

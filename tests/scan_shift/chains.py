@@ -133,7 +133,14 @@ def reduce(text, instances):
             if pin in OUTPUTS and net:
                 driver[net] = name
 
+    inputs = set()
+    for line in text.splitlines():
+        match = re.match(r"\s*input\s+(?:\[[^]]*\]\s*)?(.*?);", line)
+        if match:
+            inputs.update(name.strip() for name in match.group(1).split(","))
+
     keep = set()
+    undriven = set()
     pending = [f"scan_out[{index}]" for index in range(CHAINS)]
     for name, (master, pins) in instances.items():
         if SCAN_FLOP.match(master):
@@ -146,7 +153,11 @@ def reduce(text, instances):
             continue
         visited.add(net)
         name = driver.get(net)
-        if name is None or name in keep:
+        if name is None:
+            if net.split("[")[0] not in inputs and not re.fullmatch(r"1'b[01]", net):
+                undriven.add(net)
+            continue
+        if name in keep:
             continue
         keep.add(name)
         master, pins = instances[name]
@@ -169,7 +180,15 @@ def reduce(text, instances):
         lines.append(f" {master} {reference(name)}({', '.join(connections)});")
     lines.append("endmodule")
     print(f"reduced: {len(keep)} of {len(instances)} cells kept")
-    return "\n".join(lines) + "\n"
+
+    # A clock gate or flop whose scan enable, clock or scan input has no
+    # driver shifts in simulation, because an x edge counts as an edge there.
+    errors = []
+    for net in sorted(undriven):
+        loads = sorted(f"{cell}.{pin}" for cell in keep for pin, source in instances[cell][1].items()
+                       if source == net and pin not in OUTPUTS)
+        errors.append(f"net {net} has no driver, read by {len(loads)} pins such as {loads[0]}")
+    return "\n".join(lines) + "\n", errors
 
 
 def main():
@@ -196,8 +215,8 @@ def main():
 
     if arguments.table:
         with open(arguments.table, "w") as handle:
-            handle.write("+lengths=" + ",".join(str(len(flops)) for _, flops, _ in chains))
-            handle.write(" +inverts=" + "".join(str(inversions % 2) for _, _, inversions in chains) + "\n")
+            for index, flops, inversions in chains:
+                handle.write(f"+length{index}={len(flops)} +invert{index}={inversions % 2}\n")
 
     if arguments.cut is not None:
         text = cut_link(text, instances, chains, arguments.cut)
@@ -207,8 +226,13 @@ def main():
         instances = read_netlist_text(text)
 
     if arguments.reduce:
+        reduced, errors = reduce(text, instances)
         with open(arguments.reduce, "w") as handle:
-            handle.write(reduce(text, instances))
+            handle.write(reduced)
+        for error in errors:
+            print(f"error: {error}")
+        if errors:
+            return 1
 
     return 0
 

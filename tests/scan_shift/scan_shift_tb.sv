@@ -7,40 +7,41 @@
 module scan_shift_tb;
 
   localparam int CHAINS = 17;
+  localparam int CORE   = 16;
   localparam int CHECK  = 256;
+  localparam int DEPTH  = 4096;
 
   // ===========================================================================
   // Clocks
   // ===========================================================================
 
-  logic clk = 1'b0;
+  // The two clocks are unrelated, so pclk runs at an odd ratio and phase.
+  logic clk  = 1'b0;
   logic pclk = 1'b0;
 
-  initial forever #520 clk = ~clk;
+  initial forever #500 clk = ~clk;
 
   initial begin
-    #3700;
-    forever #5000 pclk = ~pclk;
+    #1730;
+    forever #1300 pclk = ~pclk;
   end
 
   // ===========================================================================
   // Netlist under test
   // ===========================================================================
 
-  logic [16:0]  scan_in;
-  logic [16:0]  scan_out;
-  logic [191:0] trk_out_tdata;
-  logic [31:0]  apb_prdata;
-  logic         trk_in_tready;
-  logic         hit_tready;
-  logic         trk_out_tuser;
-  logic         trk_out_tlast;
-  logic         trk_out_tvalid;
-  logic         apb_pready;
-  logic         apb_pslverr;
+  logic [16:0]  scan_in = '0;
+  wire  [16:0]  scan_out;
+  wire  [191:0] trk_out_tdata;
+  wire  [31:0]  apb_prdata;
+  wire          trk_in_tready;
+  wire          hit_tready;
+  wire          trk_out_tuser;
+  wire          trk_out_tlast;
+  wire          trk_out_tvalid;
+  wire          apb_pready;
+  wire          apb_pslverr;
 
-  // scan_en is tied high rather than driven, so that the compiler can drop
-  // the capture logic behind every flop.
   muskrat_tf dut (
     .clk            (clk),
     .rst_n          (1'b1),
@@ -82,70 +83,68 @@ module scan_shift_tb;
 
   int length [CHAINS];
   bit invert [CHAINS];
-  int longest;
+  int core_edges;
+  int apb_edges;
 
-  // +lengths=L0,L1,...,L16 and +inverts=P0P1...P16, one digit a chain
   initial begin
-    string lengths;
-    string inverts;
-    int    k = 0;
-    int    value = 0;
-    longest = 0;
-    if (!$value$plusargs("lengths=%s", lengths)) lengths = "";
-    if (!$value$plusargs("inverts=%s", inverts)) inverts = "";
-    for (int i = 0; i <= lengths.len(); i++) begin
-      if (i == lengths.len() || lengths[i] == ",") begin
-        if (k < CHAINS) length[k] = value;
-        k++;
-        value = 0;
-      end else begin
-        value = value * 10 + int'(lengths[i] - "0");
+    int flops;
+    int parity;
+    core_edges = 0;
+    for (int k = 0; k < CHAINS; k++) begin
+      if (!$value$plusargs($sformatf("length%0d=%%d", k), flops) ||
+          !$value$plusargs($sformatf("invert%0d=%%d", k), parity) ||
+          flops < 1 || flops + CHECK > DEPTH) begin
+        $display("SCAN-SHIFT FAIL: no usable +length%0d and +invert%0d", k, k);
+        $finish;
       end
+      length[k] = flops;
+      invert[k] = parity[0];
+      if (k < CORE && length[k] + CHECK > core_edges) core_edges = length[k] + CHECK;
     end
-    if (k != CHAINS || inverts.len() != CHAINS) begin
-      $display("SCAN-SHIFT FAIL: +lengths needs %0d values and +inverts %0d digits", CHAINS, CHAINS);
-      $finish;
-    end
-    for (k = 0; k < CHAINS; k++) begin
-      invert[k] = inverts[k] == "1";
-      if (length[k] > longest) longest = length[k];
-    end
+    apb_edges = length[CHAINS - 1] + CHECK;
   end
 
   // ===========================================================================
   // Pattern and record
   // ===========================================================================
 
-  // A bit is driven on each chain before every rising edge of its clock, and
-  // the output is recorded before the next bit is driven.
-  bit          driven [CHAINS][$];
-  bit          seen   [CHAINS][$];
-  logic [15:0] lfsr   [CHAINS];
-
-  function automatic logic [15:0] advance(input logic [15:0] state);
-    return {state[14:0], state[15] ^ state[13] ^ state[12] ^ state[10]};
-  endfunction
-
-  task automatic shift(input int k);
-    seen[k].push_back(scan_out[k]);
-    lfsr[k] = advance(lfsr[k]);
-    scan_in[k] = lfsr[k][0];
-    driven[k].push_back(lfsr[k][0]);
-  endtask
+  // Bit n of a chain is driven ahead of rising edge n, and scan_out is read
+  // on the falling edge after it.
+  logic [DEPTH-1:0] driven [CHAINS];
+  logic [DEPTH-1:0] seen   [CHAINS];
+  logic [15:0]      lfsr   [CHAINS];
+  int               core_count = 0;
+  int               apb_count  = 0;
 
   initial begin
     for (int k = 0; k < CHAINS; k++) begin
       lfsr[k] = 16'hACE1 ^ 16'(k * 16'h1F35);
-      scan_in[k] = lfsr[k][0];
-      driven[k].push_back(lfsr[k][0]);
+      for (int n = 0; n < DEPTH; n++) begin
+        driven[k][n] = lfsr[k][0];
+        lfsr[k] = {lfsr[k][14:0], lfsr[k][15] ^ lfsr[k][13] ^ lfsr[k][12] ^ lfsr[k][10]};
+      end
+      seen[k] = 'x;
+      scan_in[k] = driven[k][0];
     end
   end
 
   always @(negedge clk) begin
-    for (int k = 0; k < CHAINS - 1; k++) shift(k);
+    if (core_count < core_edges) begin
+      for (int k = 0; k < CORE; k++) begin
+        seen[k][core_count] = scan_out[k];
+        scan_in[k] = driven[k][core_count + 1];
+      end
+      core_count = core_count + 1;
+    end
   end
 
-  always @(negedge pclk) shift(CHAINS - 1);
+  always @(negedge pclk) begin
+    if (apb_count < apb_edges) begin
+      seen[CHAINS - 1][apb_count] = scan_out[CHAINS - 1];
+      scan_in[CHAINS - 1] = driven[CHAINS - 1][apb_count + 1];
+      apb_count = apb_count + 1;
+    end
+  end
 
   // ===========================================================================
   // Check
@@ -156,22 +155,24 @@ module scan_shift_tb;
   function automatic int mismatches(input int k, input int lag);
     int count = 0;
     for (int m = lag - 1; m < lag - 1 + CHECK; m++)
-      if (seen[k][m] != (driven[k][m + 1 - lag] ^ invert[k])) count++;
+      if (seen[k][m] !== (driven[k][m + 1 - lag] ^ invert[k])) count++;
     return count;
   endfunction
 
   initial begin
-    int failed = 0;
+    int failed;
+    int errors;
+    int found;
+    failed = 0;
     #1;
-    while (seen[CHAINS - 1].size() < length[CHAINS - 1] + CHECK || seen[0].size() < longest + CHECK)
-      @(negedge pclk);
+    wait (core_count >= core_edges && apb_count >= apb_edges);
     for (int k = 0; k < CHAINS; k++) begin
-      int errors = mismatches(k, length[k]);
+      errors = mismatches(k, length[k]);
       if (errors == 0) begin
         $display("chain %2d: %0d bits out after %0d edges", k, CHECK, length[k]);
       end else begin
-        int found = 0;
-        for (int lag = 1; lag <= seen[k].size() - CHECK && found == 0; lag++)
+        found = 0;
+        for (int lag = 1; lag <= (k < CORE ? core_edges : apb_edges) - CHECK && found == 0; lag++)
           if (mismatches(k, lag) == 0) found = lag;
         failed++;
         if (found != 0)

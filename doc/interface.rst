@@ -284,7 +284,10 @@ While the core is in reset, the APB side answers every access with
 ``apb_pslverr`` and passes none on. An access whose request reached the core
 before it entered reset may already have taken effect. A request that the
 core finds pending when it leaves reset is answered with ``apb_pslverr`` and
-has no effect.
+has no effect. The APB side sees the core reset through a two-stage
+synchronizer, so an access that starts within about three ``pclk`` cycles
+after ``rst_n`` falls is still passed on. It waits until the core leaves
+reset and is then answered with ``apb_pslverr`` without effect.
 
 3.4 Run control
 ---------------

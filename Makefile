@@ -75,7 +75,7 @@ $(STAMPS)/place.$(PLACE_DIGEST): $(STAMPS)/floorplan.$(FLOORPLAN_DIGEST)
 # that their settings leave the synthesis digest alone. A stage without
 # inputs of its own takes the digest of the stage before it.
 BACKEND  = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/backend.mk \
-           WORK_HOME=$(WORK) NUM_CORES=4 DONT_USE_CELLS='$(DONT_USE)'
+           WORK_HOME=$(WORK) NUM_CORES=8 DONT_USE_CELLS='$(DONT_USE)'
 
 CTS_INPUTS   = flow/backend.mk flow/cts_prepare.tcl flow/cts_repair.tcl flow/timing_summary.tcl
 FINAL_INPUTS = flow/final_timing.tcl

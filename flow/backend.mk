@@ -1,0 +1,51 @@
+# ==============================================================================
+# backend.mk: ORFS settings from clock tree to final
+# ==============================================================================
+
+# These settings are kept apart from config.mk, so that changing them does
+# not invalidate synthesis, floorplan and placement.
+include flow/config.mk
+
+# ------------------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------------------
+
+export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L
+export PRE_CTS_TCL            = flow/cts_prepare.tcl
+
+# Timing repair after the tree is done by POST_CTS_TCL, once the SDC has been
+# read again against the built tree. SDC_FILE is unset by that stage.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = flow/cts_repair.tcl
+export REPAIR_SDC_FILE       := $(SDC_FILE)
+
+# ------------------------------------------------------------------------------
+# Timing repair
+# ------------------------------------------------------------------------------
+
+# Each stage prints its own timing summary, and the full metrics reports take
+# minutes a stage at this size.
+export SKIP_REPORT_METRICS    = 1
+
+export SETUP_SLACK_MARGIN     = 0
+export HOLD_SLACK_MARGIN      = 5
+
+# The repair after global routing spent over ten minutes on the scan enable
+# net alone. Timing after routing is repaired by the ECO stage on the routed
+# database instead.
+export SKIP_INCREMENTAL_REPAIR = 1
+
+# ------------------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------------------
+
+export POST_GLOBAL_ROUTE_TCL  = flow/timing_summary.tcl
+
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+
+# ------------------------------------------------------------------------------
+# Final
+# ------------------------------------------------------------------------------
+
+export POST_FINAL_REPORT_TCL  = flow/final_timing.tcl

@@ -1,0 +1,134 @@
+# ==============================================================================
+# clock_skew.tcl: clock insertion and skew at the registers
+# ==============================================================================
+
+# Usage: make clocks, or through the flow's environment:
+#   make -f $FLOW_HOME/Makefile DESIGN_CONFIG=flow/config.mk run RUN_SCRIPT=scripts/clock_skew.tcl
+#   env DATABASE  database after the tree, placed or routed (required)
+#   env SDC       constraints (default constraints/func.sdc)
+#
+# Fails where a port register's clock arrival is further from its clock's
+# mean than 5% of the period or 30 ps, whichever is larger, at any corner.
+
+set database $::env(DATABASE)
+set sdc      [expr {[info exists ::env(SDC)] ? $::env(SDC) : "constraints/func.sdc"}]
+
+# ------------------------------------------------------------------------------
+# Libraries, database and parasitics
+# ------------------------------------------------------------------------------
+
+define_corners {*}$::env(CORNERS)
+foreach corner $::env(CORNERS) {
+  foreach library $::env([string toupper $corner]_LIB_FILES) {
+    read_liberty -corner $corner $library
+  }
+}
+read_db $database
+set block [ord::get_db_block]
+
+set routed 0
+foreach net [$block getNets] {
+  if {[$net getWire] ne "NULL"} {
+    set routed 1
+    break
+  }
+}
+if {$routed} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set spef [file join $::env(OBJECTS_DIR) clock_skew.spef]
+  write_spef $spef
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+  }
+} else {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
+}
+
+set ::clock_tree_built 1
+read_sdc $sdc
+set_propagated_clock [all_clocks]
+
+# ------------------------------------------------------------------------------
+# Registers on port paths
+# ------------------------------------------------------------------------------
+
+# Instances that start or end a constrained path to or from a port. Paths
+# without a clock at the port (asynchronous resets) are left out.
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+set inputs {}
+foreach port [all_inputs] {
+  if {[get_full_name $port] ni $clock_ports} {
+    lappend inputs $port
+  }
+}
+
+set port_registers [dict create]
+foreach end [find_timing_paths -from $inputs -path_delay max -group_path_count 1000000 \
+               -endpoint_path_count 1 -unique_paths_to_endpoint] {
+  if {[get_property $end startpoint_clock] eq ""} continue
+  set pin [get_property $end endpoint]
+  dict set port_registers [get_full_name [$pin instance]] 1
+}
+foreach end [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 1000000 \
+               -endpoint_path_count 1 -unique_paths_to_endpoint] {
+  if {[get_property $end endpoint_clock] eq ""} continue
+  set pin [get_property $end startpoint]
+  if {[$pin is_top_level_port]} continue
+  dict set port_registers [get_full_name [$pin instance]] 1
+}
+
+# ------------------------------------------------------------------------------
+# Arrivals by clock and corner
+# ------------------------------------------------------------------------------
+
+# The latency of each register's active edge, midway between early and late,
+# as the port budgets of the SDC count it. Macros are no sinks here.
+set arrivals [::clock_arrival::latencies [::clock_arrival::macros]]
+
+set failures 0
+puts [format "%-6s %-6s %9s %9s %9s %9s %8s %6s %10s %8s  %s" \
+        clock corner registers min_ps mean_ps max_ps skew_ps ports offset_ps bound_ps result]
+dict for {clock pins} $arrivals {
+  set period [get_property [get_clocks $clock] period]
+  set bound  [expr {max(0.05 * $period, 30.0)}]
+  foreach corner $::env(CORNERS) {
+    set all   {}
+    set ports {}
+    dict for {pin corners} $pins {
+      if {![dict exists $corners $corner]} continue
+      set time [expr {[dict get $corners $corner] * 1e12}]
+      lappend all $time
+      if {[dict exists $port_registers [get_full_name [$pin instance]]]} {
+        lappend ports $time
+      }
+    }
+    if {![llength $all]} continue
+    set mean   [expr {[tcl::mathop::+ {*}$all] / [llength $all]}]
+    set offset 0.0
+    foreach time $ports {
+      set offset [expr {max($offset, abs($time - $mean))}]
+    }
+    set result [expr {$offset <= $bound ? "pass" : "FAIL"}]
+    if {$result eq "FAIL"} {
+      incr failures
+    }
+    puts [format "%-6s %-6s %9d %9.1f %9.1f %9.1f %8.1f %6d %10.1f %8.1f  %s" \
+            $clock $corner [llength $all] [tcl::mathfunc::min {*}$all] $mean \
+            [tcl::mathfunc::max {*}$all] \
+            [expr {[tcl::mathfunc::max {*}$all] - [tcl::mathfunc::min {*}$all]}] \
+            [llength $ports] $offset $bound $result]
+  }
+}
+
+if {$failures} {
+  puts "clock_skew: $failures clock and corner pairs out of bound"
+  exit 1
+}

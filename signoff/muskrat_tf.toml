@@ -11,9 +11,14 @@ patience = 4
 # the size check allows 1.5 times it. This ratio restores 1.5 times the plan.
 size_ratio = 0.75
 
+# The stage's database is the final one; -D stage=placed judges the placed
+# database while the later stages are not built.
+[vars]
+stage = "final"
+
 [files]
 synth = "build/muskrat_tf/synth.v"
-odb   = "build/muskrat_tf/final.odb"
+odb   = "build/muskrat_tf/$stage.odb"
 gds   = "build/muskrat_tf/final.gds"
 
 # ------------------------------------------------------------------------------
@@ -91,3 +96,12 @@ reason = "four-phase request and acknowledge, and the core reset state, each thr
 scheme = "qualified"
 from   = ["u_apb_bridge.access_write", "u_apb_bridge.access_address", "u_apb_bridge.access_write_data", "u_register_file.access_read_data", "u_register_file.access_error"]
 reason = "held stable while the request or the acknowledge that qualifies it is high"
+
+# ------------------------------------------------------------------------------
+# Structure
+# ------------------------------------------------------------------------------
+
+[[allow]]
+what   = "constant_output"
+names  = ["trk_out_tdata[169]", "trk_out_tdata[170]", "trk_out_tdata[171]", "trk_out_tdata[172]", "trk_out_tdata[173]", "trk_out_tdata[174]", "trk_out_tdata[175]", "trk_out_tdata[176]", "trk_out_tdata[177]", "trk_out_tdata[178]", "trk_out_tdata[179]", "trk_out_tdata[180]", "trk_out_tdata[181]", "trk_out_tdata[182]", "trk_out_tdata[183]", "trk_out_tdata[184]", "trk_out_tdata[185]", "trk_out_tdata[186]", "trk_out_tdata[187]", "trk_out_tdata[188]", "trk_out_tdata[189]", "trk_out_tdata[190]", "trk_out_tdata[191]"]
+reason = "bits 191 to 169 of the output word are reserved and always zero"

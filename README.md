@@ -20,19 +20,22 @@ result, with the commit and run that produced it.
 
 | Target | Limit | Measured | Commit, run | State |
 |---|---|---|---|---|
-| Core clock at SS, 5% OCV | 1.0395 ns, WNS >= 0 after routing | placed WNS see runs/runs.rst | see runs/runs.rst | open: not routed |
-| Placed setup slack at SS (plan gate) | no worse than -52 ps | see runs/runs.rst | see runs/runs.rst | see runs/runs.rst |
+| Core clock at SS, 5% OCV, 30 ps uncertainty | setup WNS >= 0 after routing | placed +40.56 ps, TNS 0 (ideal clocks) | f4f8fb1, r04 | open: not routed |
+| Placed setup slack at SS (plan gate) | no worse than -52 ps | +40.56 ps | f4f8fb1, r04 | closed |
+| Hold at every corner, FF included | >= 0 | not measured after the clock tree | | open |
 | Sustained rate | 17 cycles a track (locked, 16 lanes) | 33.99 at `FIT_LANES` 8 | 7bbc808, bench workload | open: pending row, the locked goal assumes 16 lanes |
 | Logic cells | plan 52,000 | 61,601 at 8 lanes (76,434 at 16) | bc2ee3d, r01 | planned size corrected in the specification |
-| Starting utilization | 56% | 55.64% | 55219b9, r03 | closed |
+| Starting utilization | 56% | 55.64% | f4f8fb1, r04 | closed |
+| SLVT share | at most 35% of cells | 24.06% placed | f4f8fb1, r04 | closed at placement |
+| Floorplan and scan targets | pin sides, macro row, chains within 10% | pass, chains 758 to 759 and 91 | f4f8fb1, r04 | closed at placement |
 | Testbench on RTL | BENCH PASS in every run | 10 of 10 runs pass | f4f8fb1, `make bench` | closed |
 | Workload trace against the plain loop | cycle for cycle | 224 of 224 beats | f4f8fb1, bench workload | closed |
 | Mutants | 26 of 30, 14 of 20 | passed, 2 survivors now tested | 7bbc808, `make mutants` | closed |
 | Coverage | 90% lines and branches | passed | 7bbc808, `make mutants` | closed |
-| SLVT share | at most 35% of cells | see runs/runs.rst | | open |
+| Early sign-off (constraints, taps) | pass | pass, 50,890 endpoints timed | f4f8fb1, r04 | closed |
+| Four-state reset run, scan shift | pass | pass, 17 chains shifted | f4f8fb1, r04 | closed |
 | IR drop | 3% per rail | not measured | | open |
-| Hold at FF | met | not measured | | open |
-| DRC, LVS | clean | not run | | open |
+| DRC, LVS, antennas | clean | not run | | open |
 
 ## Layout of the repository
 

@@ -15,6 +15,7 @@ r01   bc2ee3d synthesis      --        --         --        --       --    47,57
 r02   bc2ee3d global place   +79.62    0          -12.06    --       --    --
 r03   55219b9 detailed place -51.22    -3,307.78  --        --       --    --
 r04   f4f8fb1 detailed place +40.56    0          -12.74    --       --    46,935
+r05   35498f9 global route   -5.4      -6.4       -75.5     0        --    --
 ===== ======= ============== ========= ========== ========= ======== ===== ==========
 
 Runs r01 and r02 are at 16 fit lanes, r03 and r04 at 8. The hold misses

@@ -32,6 +32,7 @@ module muskrat_tf_tb;
   localparam int HOOK_WORKLOAD     = 6;
   localparam int HOOK_BLOCK_RATE   = 7;
   localparam int HOOK_LATENCY      = 8;
+  localparam int HOOK_READY_HOLD   = 9;
 
   localparam logic [11:0] REG_CTRL    = 12'h000;
   localparam logic [11:0] REG_STATUS  = 12'h004;
@@ -863,7 +864,11 @@ module muskrat_tf_tb;
       HOOK_APB_RESET:    hook_apb_reset();
       HOOK_STOP:         hook_stop();
       HOOK_BACKPRESSURE: ready_random = 1;
-      HOOK_READY_ON:     ready_random = 0;
+      HOOK_READY_ON: begin
+        ready_random = 0;
+        force_ready_low = 0;
+      end
+      HOOK_READY_HOLD:   force_ready_low = 1;
       HOOK_WORKLOAD:     measured_segment = int'(parameters[0]);
       HOOK_BLOCK_RATE:   block_measure = 1;
       HOOK_LATENCY: begin

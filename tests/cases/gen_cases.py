@@ -41,6 +41,7 @@ HOOK_READY_ON     = 5
 HOOK_WORKLOAD     = 6
 HOOK_BLOCK_RATE   = 7
 HOOK_LATENCY      = 8
+HOOK_READY_HOLD   = 9
 
 SECTOR_DIRECT = 5
 SECTOR_WORK_A = 37
@@ -500,6 +501,12 @@ def case_directed(sectors, rng):
             add([(g, None, None), ([*pixel_g(0, 0, 3000), 4 * 4096 + 5, 4 * 4096 + 5, 0 * 4096 + 5], None, None)],
                 {**slots, **plain_layers(rng, [3000, 2048, 4 * 4096 + 5, 4 * 4096 + 5, 5], offset=1)})
 
+    # nearest hits exactly 32 above the prediction, whose residuals are positive
+    g = [*pixel_g(1, 2, 1000, 1500), 5 * 4096 + 1000, 6 * 4096 + 2000, 2 * 4096 + 3000]
+    slots = {(0, 9): [(4 << 12) | 967, (4 << 12) | 1032], (1, 5): [1032], (2, 6): [1950, 2032],
+             (3, 2): [3032, 3100]}
+    add([(g, [0x1111 * (n + 1) & 0x3FFF for n in range(8)], 1234)], slots)
+
     # reserved control bit is written during traffic and reads back as zero
     case.run_segment(track_beats, hit_beats)
     case.write(model.REG_CTRL, 3)
@@ -630,6 +637,53 @@ def case_duplicates(sectors, rng):
         tracks = [(low[rng.randint(0, 39)], rng.choice([ids[0], ids[1], random_ids(rng)])) for _ in range(10)]
         t, h = event(tag, tracks)
         case.run_segment(t, h)
+
+    # Age orders of a full buffer. Replacing every entry in turn sets the age order, and an
+    # entry is only shown to be older than the next one when both are the oldest left. The zigzag
+    # orders and their reverses put every ordered pair of slots next to each other once.
+    case.write(model.REG_CTRL, 0)
+    case.op(OP_WAIT_IDLE)
+    case.write(model.REG_DUP_THRESHOLD, 6)
+    case.write(model.REG_CTRL, 1)
+    zigzag = [0, 1, 7, 2, 6, 3, 5, 4]
+    orders = []
+    for shift in range(4):
+        order = [(slot + shift) % 8 for slot in zigzag]
+        orders += [order, order[::-1]]
+    assert len({pair for order in orders for pair in zip(order, order[1:])}) == 56
+    track_beats, hit_beats = [], []
+    log = []
+    for number, order in enumerate(orders):
+        first = [random_ids(rng) for _ in range(8)]
+        tracks = [(low[32 + slot], first[slot]) for slot in range(8)]
+        second = [random_ids(rng) for _ in range(8)]
+        for rank, slot in enumerate(order):
+            second[slot][:4] = first[slot][:4]
+            tracks.append((low[8 + 2 * rank], second[slot]))
+
+        # each new track pushes out the oldest entry, and the next one matches only that entry
+        tracks.append((low[rng.randint(0, 39)], random_ids(rng)))
+        tracks += [(low[rng.randint(0, 39)], second[slot]) for slot in order[:7]]
+        t, h = event(7 + number, tracks)
+        track_beats += t
+        hit_beats += h
+
+    # IDs that differ only in bit 13 of id[3], with five layers shared otherwise
+    tracks = []
+    for set_first, chi2 in ((True, (12, 24)), (False, (28, 8))):
+        near = random_ids(rng)
+        other = random_ids(rng)
+        other[0] = near[0]
+        near[3] = (near[3] & 0x1FFF) | (0x2000 if set_first else 0)
+        other[3] = near[3] ^ 0x2000
+        tracks += [(low[chi2[0]], near), (low[chi2[1]], other)]
+    t, h = event(15, tracks)
+    track_beats += t
+    hit_beats += h
+    segment = case.run_segment(track_beats, hit_beats, log=log)
+    assert len(case.events[segment][8][1]) == 4, case.events[segment][8]
+    assert [entry[0] for entry in log].count("evict") == 64, log
+    assert [entry[0] for entry in log].count("replace") == 64, log
     case.check_counters()
     return case
 
@@ -735,8 +789,14 @@ def case_core_reset(sectors, rng):
         # the windows are written again before the traffic after the reset moves
         case.registers.window = list(windows)
         tracks, hits = random_events(rng, case.memory, tag + 20, 2, [SECTOR_WORK_A], 10, windows)
-        tracks = [empty_track_beat(tag + 9)] + tracks
-        hits = [empty_hit_beat(tag + 9)] + hits
+        if not write_in_reset:
+            tracks = [empty_track_beat(tag + 9)] + tracks
+            hits = [empty_hit_beat(tag + 9)] + hits
+        else:
+            # the first event after the reset ends at the next tag instead of an empty event
+            x = [(97 * n) % 4096 for n in range(11)]
+            tracks = [track_beat(SECTOR_WORK_A, x, [n] * 8, tag + 9) for n in range(2)] + tracks
+            hits = [hit_beat(layer, 3, tag + 9, [100, 200]) for layer in range(4)] + hits
         resumed = case.add_segment(tracks, hits)
         case.hook(HOOK_CORE_RESET, interrupted, resumed, write_in_reset)
         # registers are back at their reset values, a write held across the reset included
@@ -857,6 +917,33 @@ def case_constants(sectors, rng):
     case.write(model.REG_CTRL, 1)
     tracks, hits = random_events(rng, case.memory, 7, 1, [SECTOR_DIRECT], 6, windows)
     case.run_segment(tracks, hits)
+
+    # fit words 512 above those of the sector, written last, must not replace them
+    case.write(model.REG_CTRL, 0)
+    case.op(OP_WAIT_IDLE)
+    shadow = random_fit(rng)
+    words = [(macro, 17 * SECTOR_DIRECT + 512 + term, model.fit_word(shadow[2 * macro][term],
+                                                                    shadow[2 * macro + 1][term]))
+             for macro in range(8) for term in range(17)]
+    case.load_words(words)
+    case.read_words([(macro, 17 * SECTOR_DIRECT + term) for macro in range(8) for term in range(17)])
+    case.read_words([(macro, word) for macro, word, _ in words])
+
+    # RUN cleared while results wait at the output: IDLE stays clear and constants are refused
+    case.write(model.REG_CTRL, 1)
+    tracks, hits = random_events(rng, case.memory, 8, 1, [SECTOR_DIRECT], 3, windows)
+    segment = case.add_segment(tracks, hits)
+    case.hook(HOOK_READY_HOLD)
+    case.op(OP_SEG_START, 0, segment)
+    case.read(model.REG_STATUS, 0)
+    case.write(model.REG_CTRL, 0)
+    case.read(model.REG_STATUS, 0)
+    case.op(OP_READ_ERR, model.REG_CONST_DATA_LO)
+    case.read(model.REG_STATUS, 0)
+    case.hook(HOOK_READY_ON)
+    case.op(OP_SEG_WAIT, 0, segment)
+    case.op(OP_WAIT_IDLE)
+    case.read_words([(1, 17 * SECTOR_DIRECT)])
     case.check_counters()
     return case
 

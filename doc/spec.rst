@@ -307,7 +307,11 @@ every corner, FF included. Mode ``func`` holds ``scan_en`` at 0, and mode
 
 Every register is a scan flop, the reset synchronizers included. Full scan
 uses 16 chains on ``clk`` (``scan_in[15:0]``) and one on ``pclk``
-(``scan_in[16]``). Each ``clk`` chain is within 10% of the mean length.
+(``scan_in[16]``). Each ``clk`` chain is within 10% of the mean length. The
+chains are stitched after global placement by walking columns of the core,
+so neighbours in a chain stand close together. The kit's scan flop has only
+an inverted output, so each stage inverts. In run r04 the 12,221 scan flops
+form 14 ``clk`` chains of 758 flops, 2 of 759 and a ``pclk`` chain of 91.
 Resets act only through the data inputs of the registers, so the values
 that shift through the synchronizers do not disturb the chains.
 
@@ -350,7 +354,12 @@ Reset         Clock      Stages Effect
 
 The synchronized reset is ANDed into ``trk_in_tready``, ``hit_tready`` and
 ``trk_out_tvalid`` in the core and into ``apb_pready`` on the APB side, so no
-port accepts a transfer while the logic behind it is in reset. The core's
+port accepts a transfer while the logic behind it is in reset. Each core
+unit takes its reset from its own register (``reset_stage``), one cycle
+behind the synchronizer, so that the reset tree of some 12,000 registers
+starts inside each unit and stays off the handshake paths. A port therefore
+closes one cycle before its logic enters reset and opens no earlier than one
+cycle after its logic leaves it. The core's
 synchronized reset is also synchronized into ``pclk``. While it is set the
 bridge answers every access with ``apb_pslverr`` and passes none on. A
 request that the core finds pending when it leaves reset is answered with an
@@ -497,12 +506,15 @@ must leave the block its 3%.
 --------------
 
 The clock enters at the south centre, which lies in the channel of
-``u_fit_mem2`` and ``u_fit_mem3`` at the estimated outline. Clock tree
-synthesis builds the register tree and a separate tree for the macro clock
-pins. After it, each SRAM clock pin is taken off the macro tree and hung on
-a leaf of the register tree near the macro, so that each macro shares most
-of its clock path with the registers that drive and capture it. The tree is
-routed with the wire RC of M5.
+``u_fit_mem2`` and ``u_fit_mem3``. The SRAM clock pins are taken off the
+clock net before clock tree synthesis, so that the tree builder builds one
+tree of BUFx12 buffers for the registers and clock gates, with the wire RC
+of M5. After the tree each SRAM clock pin is hung on the ungated register
+leaf whose buffer is nearest the pin, so that each macro shares most of its
+clock path with the registers that drive and capture it. The constraints
+are then read again against the built tree, so that the port budgets count
+from the registers' mean arrival, and setup and hold are repaired with
+``scan_en`` left free so that the shift paths get hold repair too.
 
 9. Timing budgets
 =================

@@ -2,79 +2,178 @@
 # cts_repair.tcl: SRAM clocks, constraints and repair after the tree
 # ==============================================================================
 
-# Clock nets below the given one through tree buffers that clock registers
-proc register_leaves {root} {
-  set leaves {}
+# Clock nets at and below the given one, through tree buffers
+proc tree_nets {root} {
+  set found {}
   set nets [list $root]
   while {[llength $nets]} {
     set nets [lassign $nets net]
-    set registers 0
+    lappend found $net
     foreach iterm [$net getITerms] {
       if {[$iterm getIoType] ne "INPUT"} continue
-      set inst   [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      if {[string match BUF* $master]} {
-        # Dummy loads of the tree builder drive nothing
+      set inst [$iterm getInst]
+      if {[string match BUF* [[$inst getMaster] getName]]} {
         set output [[$inst findITerm Y] getNet]
         if {$output ne "NULL"} {
           lappend nets $output
         }
-      } elseif {[regexp {^(SDF|DFF|ASYNC_DFF)} $master]} {
-        incr registers
       }
     }
-    if {$registers} {
-      lappend leaves $net
-    }
   }
-  return $leaves
+  return $found
 }
 
-proc driver_location {net} {
+proc net_driver {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm getIoType] eq "OUTPUT"} {
-      return [lrange [$iterm getAvgXY] 1 2]
+      return $iterm
     }
   }
-  foreach bterm [$net getBTerms] {
-    return [lrange [$bterm getFirstPinLocation] 1 2]
+  return ""
+}
+
+# Clock pins of the registers whose outputs reach the instance's data inputs
+proc launch_registers {inst} {
+  set registers {}
+  set seen  [dict create]
+  set stack {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm getIoType] ne "INPUT" || $net eq "NULL"} continue
+    if {[$net getSigType] in {POWER GROUND CLOCK}} continue
+    lappend stack $net
   }
-  return {}
+  while {[llength $stack]} {
+    set stack [lassign $stack net]
+    if {[dict exists $seen $net]} continue
+    dict set seen $net 1
+    set driver [net_driver $net]
+    if {$driver eq ""} continue
+    set source [$driver getInst]
+    if {[regexp {^(SDF|DFF|ASYNC_DFF)} [[$source getMaster] getName]]} {
+      lappend registers [$source findITerm CLK]
+    } elseif {![[$source getMaster] isBlock]} {
+      foreach input [$source getITerms] {
+        set next [$input getNet]
+        if {[$input getIoType] ne "INPUT" || $next eq "NULL"} continue
+        if {[$next getSigType] in {POWER GROUND}} continue
+        lappend stack $next
+      }
+    }
+  }
+  return [lsort -unique $registers]
+}
+
+# Clock arrival at the slow corner, midway between early and late
+proc slow_arrival {iterm} {
+  set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  set vertex [lindex [[get_pins $name] vertices] 0]
+  dict for {clock corners} [::clock_arrival::at_vertex $vertex rise] {
+    return [dict get $corners slow]
+  }
+  return ""
 }
 
 # ------------------------------------------------------------------------------
-# SRAM clock pins onto the register tree
+# Clock arrivals of the built tree
 # ------------------------------------------------------------------------------
 
-# Each SRAM takes the leaf net, of the same clock and gating, whose buffer is
-# nearest its clock pin, so that it is clocked with the registers around it.
+# The helpers that the SDC uses for port budgets give each register's clock
+# arrival. The SRAMs are still off the tree here.
+source /opt/signoff/sdc.tcl
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+set arrivals [dict create]
+dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
+  dict for {pin corners} $pins {
+    dict set arrivals [sta::sta_to_db_pin $pin] [dict get $corners slow]
+  }
+}
+
+# ------------------------------------------------------------------------------
+# SRAM clocks
+# ------------------------------------------------------------------------------
+
+# An SRAM clock pin (25 fF) hung on a register leaf 67 um away arrived 140 ps
+# after that leaf's registers, so that every SRAM input missed hold by up to
+# 130 ps. Each SRAM is driven instead by a pair of buffers, one beside the
+# tree net that feeds it and one beside its clock pin. The feeding net is the
+# one whose arrival, plus the pair's estimated delay, comes nearest to a point
+# 20 ps ahead of the registers that launch into the SRAM. Its inputs have
+# about 700 ps of setup slack, and an early clock helps its read paths.
+set sram_lead     20e-12
+set sram_reach    250
+set pair_delay    55e-12
+set pair_delay_um 0.52e-12
+
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
+set sram_feeds {}
 foreach entry $::sram_clocks {
   lassign $entry name root_name
-  set pin  [[$block findInst $name] findITerm clk]
-  set root [$block findNet $root_name]
+  set inst [$block findInst $name]
+  set pin  [$inst findITerm clk]
   lassign [lrange [$pin getAvgXY] 1 2] pin_x pin_y
 
-  set best     $root
-  set distance ""
-  foreach leaf [register_leaves $root] {
-    set location [driver_location $leaf]
-    if {![llength $location]} continue
-    lassign $location x y
-    set length [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    if {$distance eq "" || $length < $distance} {
-      set best     $leaf
-      set distance $length
+  set launch {}
+  foreach register [launch_registers $inst] {
+    if {[dict exists $arrivals $register]} {
+      lappend launch [dict get $arrivals $register]
     }
   }
-  $pin connect $best
-  if {$distance eq ""} {
-    puts "SRAM clock: $name back on $root_name, no register leaf found"
-  } else {
-    puts [format "SRAM clock: %s on %s, %.1f um from its buffer" \
-            $name [$best getName] [expr {$distance / double($dbu)}]]
+  if {![llength $launch]} {
+    error "cts_repair: no register launches into $name"
   }
+  set target [expr {[tcl::mathop::+ {*}$launch] / [llength $launch] - $sram_lead}]
+
+  set best ""
+  foreach net [tree_nets [$block findNet $root_name]] {
+    set driver [net_driver $net]
+    if {$driver eq ""} continue
+    lassign [lrange [$driver getAvgXY] 1 2] x y
+    set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
+    if {$distance > $sram_reach} continue
+    set arrival [slow_arrival $driver]
+    if {$arrival eq ""} continue
+    set estimate [expr {$arrival + $pair_delay + $pair_delay_um * $distance}]
+    set cost     [expr {abs($estimate - $target) + 0.05e-12 * $distance}]
+    if {$best eq "" || $cost < $best_cost} {
+      set best      $net
+      set best_cost $cost
+      set source    [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+      set report    [format "%.1f um, estimate %.1f ps, target %.1f ps" $distance \
+                       [expr {$estimate * 1e12}] [expr {$target * 1e12}]]
+    }
+  }
+  if {$best eq ""} {
+    error "cts_repair: no clock net within $sram_reach um of $name"
+  }
+  $pin connect $best
+  lappend sram_feeds [list $name $best [expr {$pin_x / double($dbu) - 3.0}] \
+                        [expr {$pin_y / double($dbu)}] $source]
+  puts "SRAM clock: $name fed from [$best getName], $report"
+}
+
+# The resizer needs parasitics for the nets it splits, so each round of
+# buffers is preceded by an estimate.
+estimate_parasitics -placement
+set index 0
+foreach feed $sram_feeds {
+  lassign $feed name net x y source
+  insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -net [$net getName] -load_pins [get_pins $name/clk] \
+    -location [list $x $y] -buffer_name clkbuf_sram_$index -net_name clknet_sram_$index
+  incr index
+}
+
+estimate_parasitics -placement
+set index 0
+foreach feed $sram_feeds {
+  lassign $feed name net x y source
+  set buffer [[net_driver [[[$block findInst $name] findITerm clk] getNet]] getInst]
+  insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -net [$net getName] -load_pins [get_pins [$buffer getName]/A] \
+    -location $source -buffer_name clkbuf_sram_feed_$index -net_name clknet_sram_feed_$index
+  incr index
 }
 
 # ------------------------------------------------------------------------------

@@ -42,3 +42,8 @@ repair found no room. The cure is in the tree (gate compensation and SRAM
 hook-up by arrival), which is being studied at the clock-tree stage before
 the next pass. This pass goes on to routing and GDS as it is, so that the
 full sign-off run can be made on a routed layout.
+
+Detailed routing of this pass was stopped 30% into its first iteration
+(3,359 violations open at that point, which is normal so early), because
+the clock-tree change of run r06 removed the hold misses at the clock-tree
+stage and a second pass would reach sign-off with fewer buffers.

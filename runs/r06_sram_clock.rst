@@ -28,7 +28,7 @@ tree cluster size 12, diameter 30 um            230.6 / 154.1 83.2 / 68.1   5,74
 Gate compensation was rejected because it was sized at the slow corner,
 where the gated branches are early, but made them late at the fast corner
 and added hold misses on scan links. The buffer pair per SRAM (commit
-after 35498f9 in ``flow/cts_repair.tcl``) was taken: through the whole
+9e6be83, ``flow/cts_repair.tcl``) was taken: through the whole
 clock-tree stage it needed 13,659 hold buffers instead of 15,184, and left
 fast hold at +2.5 ps, slow hold at +4.2 ps and slow setup at +8.3 ps.
 

@@ -152,7 +152,7 @@ clean:
 CONFIG   = signoff/muskrat_tf.toml
 OPENROAD = openroad -exit -no_init -threads 4
 
-.PHONY: bench mutants early check-floorplan vt-share four-state scan-shift ci
+.PHONY: bench mutants early check-floorplan vt-share four-state scan-shift ci signoff
 
 # Testbench on the RTL, then mutants and coverage, each in its own folder
 bench:
@@ -199,3 +199,8 @@ scan-shift: place
 ci:
 	$(MAKE) -j 4 bench mutants four-state place
 	$(MAKE) early check-floorplan vt-share scan-shift
+
+# Whole sign-off run on the final layout, then the project's own checks
+signoff: final
+	signoff run $(CONFIG) -j 8 --out $(BUILD)/signoff/muskrat_tf
+	$(MAKE) check-floorplan vt-share four-state scan-shift clocks

@@ -202,5 +202,7 @@ ci:
 
 # Whole sign-off run on the final layout, then the project's own checks
 signoff: final
-	signoff run $(CONFIG) -j 8 --out $(BUILD)/signoff/muskrat_tf
-	$(MAKE) check-floorplan vt-share four-state scan-shift clocks
+	status=0; \
+	signoff run $(CONFIG) -j 8 --out $(BUILD)/signoff/muskrat_tf || status=1; \
+	$(MAKE) -k check-floorplan vt-share four-state scan-shift clocks || status=1; \
+	exit $$status

@@ -14,15 +14,18 @@ and clock scripts.
 ## Status
 
 The design is **not signed off**. It is placed on the designed floorplan and
-meets the placed-timing gate. Clock tree, routing and the full sign-off run
-have not been completed. The table gives every target against its measured
-result, with the commit and run that produced it.
+meets the placed-timing gate, and its clock tree meets setup and hold at
+both corners before routing. Detailed routing and the full sign-off run are
+in progress, and their state is given in runs/runs.rst. The table gives
+every target against its measured result, with the commit and run that
+produced it. CI (`.ci/run`) passed at commit 9c12611 in 34 minutes, over its
+aim of 20, of which synthesis takes about 10.
 
 | Target | Limit | Measured | Commit, run | State |
 |---|---|---|---|---|
 | Core clock at SS, 5% OCV, 30 ps uncertainty | setup WNS >= 0 after routing | placed +40.56 ps, TNS 0 (ideal clocks) | f4f8fb1, r04 | open: not routed |
 | Placed setup slack at SS (plan gate) | no worse than -52 ps | +40.56 ps | f4f8fb1, r04 | closed |
-| Hold at every corner, FF included | >= 0 | not measured after the clock tree | | open |
+| Hold at every corner, FF included | >= 0 | after the clock tree +2.5 ps fast, +4.2 ps slow; after global route -10.0 ps fast | 9e6be83, r07 | open: not routed |
 | Sustained rate | 17 cycles a track (locked, 16 lanes) | 33.99 at `FIT_LANES` 8 | 7bbc808, bench workload | open: pending row, the locked goal assumes 16 lanes |
 | Logic cells | plan 52,000 | 61,601 at 8 lanes (76,434 at 16) | bc2ee3d, r01 | planned size corrected in the specification |
 | Starting utilization | 56% | 55.64% | f4f8fb1, r04 | closed |

@@ -41,3 +41,21 @@ The first iteration of detailed routing took 45 minutes and 27 GB and left
 17,850 violations, most of them on M2 (4,908 end-of-line keep-out, 4,116
 to recheck, 1,779 shorts) where the placer packed the cells of the band to
 its target density of 0.6 and hold repair then added 13,659 buffers.
+
+Diagnosis of the slow detailed route: the second iteration was still at 10%
+after nine minutes, so the route could not finish within the session, and
+this pass stops short of GDS. A density map in 10 um bins
+(``cell area / bin area``) shows why. After placement (r04) the densest bin
+held 66% and none exceeded 70%. After the clock tree and its repair, 26 bins
+exceeded 70% and 12 exceeded 80%, with the densest at 91%, because the cell
+area grew from 9,937 um2 to 11,738 um2 (hold buffers, the 954 buffers of the
+scan enable net, clock buffers and upsizing) inside the blobs that global
+placement had packed to its target density of 0.60. Only 445 of the 841
+bins hold any cell, since the macro channels stay almost empty.
+
+The next pass therefore lowers the global placement density so that the
+band and the channels share the cells, buffers the scan enable net at
+placement, and re-stitches the scan chains within one clock branch after
+the tree, which removes most of the roughly 5,000 scan-link hold repairs
+that the gated and free branches cause. Each is to be judged at global
+route before detailed routing is started again.

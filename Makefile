@@ -25,7 +25,7 @@ ORFS     = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=f
 # changes, whatever the file dates say.
 SYNTH_INPUTS     = flow/config.mk constraints/func.sdc $(VERILOG_FILES)
 FLOORPLAN_INPUTS = flow/outline.mk flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl flow/scan_replace.tcl
-PLACE_INPUTS     = flow/scan_stitch.tcl
+PLACE_INPUTS     = flow/place.mk flow/scan_stitch.tcl flow/place_connect.tcl
 
 digest = $(firstword $(shell (echo '$(1) $(DONT_USE)'; cat $(2)) | sha256sum))
 
@@ -169,7 +169,7 @@ early: place
 # must fail
 check-floorplan: place
 	DATABASE=$(VIEWS)/placed.odb $(OPENROAD) scripts/check_floorplan.tcl
-	for damage in orientation pin chain hierarchy; do \
+	for damage in orientation pin chain hierarchy supply macro; do \
 	    if DATABASE=$(VIEWS)/placed.odb BREAK=$$damage $(OPENROAD) scripts/check_floorplan.tcl \
 	        > $(BUILD)/check_floorplan_$$damage.log 2>&1; then \
 	        echo "check_floorplan passed a database with a damaged $$damage"; exit 1; \

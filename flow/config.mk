@@ -67,3 +67,5 @@ export MAX_ROUTING_LAYER  = M7
 # ------------------------------------------------------------------------------
 
 export POST_GLOBAL_PLACE_TCL = flow/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = flow/place_connect.tcl
+include flow/place.mk

@@ -6,7 +6,7 @@
 #   env DATABASE  placed database (required)
 #   env CONFIG    flow settings (default flow/config.mk)
 #   env BREAK     optional damage for the self-test: orientation, pin, chain,
-#                 hierarchy
+#                 hierarchy, supply, macro
 
 set database $::env(DATABASE)
 set config   [expr {[info exists ::env(CONFIG)] ? $::env(CONFIG) : "flow/config.mk"}]
@@ -59,6 +59,22 @@ switch $damage {
     foreach inst [$block getInsts] {
       if {[string match {u_hit_search/g_layer\\\[2\\\].u_select/*} [$inst getName]]} {
         $inst rename "flat_[incr index]"
+      }
+    }
+  }
+  supply {
+    foreach inst [$block getInsts] {
+      if {[string match BUF* [[$inst getMaster] getName]]} {
+        [$inst findITerm VDD] disconnect
+        break
+      }
+    }
+  }
+  macro {
+    foreach inst [$block getInsts] {
+      if {[string match *u_fit_mem5* [$inst getName]]} {
+        $inst setPlacementStatus PLACED
+        $inst setLocation [expr {[$inst getLocation] ne "" ? [lindex [$inst getLocation] 0] - 2000 : 0}] [lindex [$inst getLocation] 1]
       }
     }
   }
@@ -175,6 +191,29 @@ foreach name {u_bank0 u_bank1 u_bank2 u_bank3} {
   }
 }
 
+# Every macro inside the core, on the manufacturing grid and clear of the
+# others
+set grid [[ord::get_db_tech] getManufacturingGrid]
+foreach macro $macros {
+  set box [$macro getBBox]
+  if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+    fail "[$macro getName] lies outside the core"
+  }
+  if {[$box xMin] % $grid || [$box yMin] % $grid} {
+    fail "[$macro getName] is off the manufacturing grid"
+  }
+  if {[$macro getPlacementStatus] ni {FIRM LOCKED COVER}} {
+    fail "[$macro getName] is not fixed ([$macro getPlacementStatus])"
+  }
+  foreach other $macros {
+    if {$other eq $macro} continue
+    set second [$other getBBox]
+    if {[$box xMax] > [$second xMin] && [$box xMin] < [$second xMax] && [$box yMax] > [$second yMin] && [$box yMin] < [$second yMax]} {
+      fail "[$macro getName] overlaps [$other getName]"
+    }
+  }
+}
+
 # Keep-out of half a micron around every macro
 set halo [expr {int(0.5 * $dbu) - 1}]
 foreach macro $macros {
@@ -190,6 +229,25 @@ foreach macro $macros {
       fail "[$inst getName] lies in the keep-out of [$macro getName]"
     }
   }
+}
+
+# ------------------------------------------------------------------------------
+# Supply pins
+# ------------------------------------------------------------------------------
+
+set unconnected {}
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    set kind [[$iterm getMTerm] getSigType]
+    if {$kind ni {POWER GROUND}} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne $kind} {
+      lappend unconnected "[$inst getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+}
+if {[llength $unconnected]} {
+  fail "[llength $unconnected] supply pins are on no supply net, first [lrange $unconnected 0 4]"
 }
 
 # ------------------------------------------------------------------------------

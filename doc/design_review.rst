@@ -138,8 +138,10 @@ it.
      - Only control and valid state is reset. About four hold buffers for
        each of the 816 SRAM input pins are budgeted on top and placed on the
        register-launched branches.
-     - first synthesis cell count (run r01); the hold repair is open, since
-       the clock tree is not yet built
+     - first synthesis cell count (run r01). Open: the hold repair after
+       the clock tree (runs r05 to r07) needed 13,659 buffers, about four
+       times the budget, mostly on scan links between gated and free clock
+       branches.
    * - S1
      - A reset in the middle of an event left a partial event that was then
        fitted as a whole one.

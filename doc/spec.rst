@@ -567,7 +567,9 @@ corner, hierarchy kept) gave 76,434 logic cells with 16 lanes and 61,601
 with 8. Eight lanes are the nearer to the planned 52,000, so ``FIT_LANES``
 is 8 and the block takes one track every 34 cycles. Neither count is near
 the plan, so the planned size is corrected to the measured 61,600 logic
-cells. Hold buffers, budgeted at about 3,300, come on top. The first clock trees needed 13,659 (run r07), most of them on scan links, which the specification's budget did not foresee. The table gives the measured
+cells. Hold buffers, budgeted at about 3,300, come on top. The first clock
+trees needed 13,659 (run r07), most of them on scan links, which the budget
+did not foresee. The table gives the measured
 count of each unit at 8 lanes beside the plan.
 
 =================================================== ========= ===========

@@ -16,8 +16,14 @@ r02   bc2ee3d global place   +79.62    0          -12.06    --       --    --
 r03   55219b9 detailed place -51.22    -3,307.78  --        --       --    --
 r04   f4f8fb1 detailed place +40.56    0          -12.74    --       --    46,935
 r05   35498f9 global route   -5.4      -6.4       -75.5     0        --    --
+r07   9e6be83 global route   -10.1     -46.1      -10.0     0        --    --
+r09   d07047d global route   +10.2     0          -9.3      0        --    46,944
 ===== ======= ============== ========= ========== ========= ======== ===== ==========
 
-Runs r01 and r02 are at 16 fit lanes, r03 and r04 at 8. The hold misses
-are the fit macros' 50 ps hold requirement on their write-data pins with
-ideal clocks, which repair after the clock tree must mend.
+Runs r01 and r02 are at 16 fit lanes, the others at 8. Runs r06 and r08
+measured no stage of their own (the clock-tree study and the mutant runs).
+No run has reached detailed routing's end, so the DRC column is empty.
+The hold misses of r02 and r04 are the fit macros' 50 ps hold requirement
+with ideal clocks, and those of r05 to r09 are after the clock tree at the
+fast corner. The area of r09 is the design area of the CI placement at
+that commit.

@@ -1,0 +1,34 @@
+=========================================
+Run r09: spread placement, judged at route
+=========================================
+
+The global placement density was lowered from 0.60 to 0.45 after run r07,
+and the placed database was connected to its supplies (commit d07047d). The
+head commit was placed by the CI run (``.ci/run``, 34 minutes, exit 0), and
+a scratch build of the same settings was taken on through the clock tree
+and global route, at 6 threads, to judge the change before detailed
+routing.
+
+The figures are compared with the second pass below.
+
+================================= ============= ==============
+Figure                            r07 (0.60)    r09 (0.45)
+================================= ============= ==============
+placed worst setup slack          +40.56 ps     +35.63 ps
+densest 10 um bin after placement 66%           49%
+hold buffers after the tree       13,659        12,373
+densest bin after the tree        91%           64%
+bins over 70% after the tree      26            0
+slow setup after global route     -10.1 ps      +10.2 ps
+fast hold after global route      -10.0 ps      -9.3 ps
+global-route usage, overflow      8.44%, 0      8.67%, 0
+================================= ============= ==============
+
+The CI run at d07047d also gave a starting utilization of 55.66%, chains of
+758 and 759 flops with a pclk chain of 91, an SLVT share of 24.03%, and a
+pass from the early sign-off checks, the floorplan check, the four-state
+run and the scan shift. ``runs/placed.png`` is drawn from that placed
+database.
+
+Detailed routing of the spread placement was started and had not finished
+when this record was written, so no DRC count or routed timing is given.

@@ -13,31 +13,37 @@ and clock scripts.
 
 ## Status
 
-The design is **not signed off**. It is placed on the designed floorplan and
-meets the placed-timing gate, and its clock tree meets setup and hold at
-both corners before routing. Detailed routing and the full sign-off run are
-in progress, and their state is given in runs/runs.rst. The table gives
+The design is **not signed off**, and the full sign-off run has not been
+made. The block is placed on the designed floorplan and meets the
+placed-timing gate, its clock tree meets setup and hold at both corners
+before routing, and global routing has no overflow. Detailed routing has
+not yet finished on any pass: the first passes packed the band too densely
+for the router (run r07), and the spread placement of run r09 was still
+routing when this table was written. The RTL is not frozen. The table gives
 every target against its measured result, with the commit and run that
-produced it. CI (`.ci/run`) passed at commit 9c12611 in 34 minutes, over its
+produced it. CI (`.ci/run`) passed at commit d07047d in 34 minutes, over its
 aim of 20, of which synthesis takes about 10.
 
 | Target | Limit | Measured | Commit, run | State |
 |---|---|---|---|---|
-| Core clock at SS, 5% OCV, 30 ps uncertainty | setup WNS >= 0 after routing | placed +40.56 ps, TNS 0 (ideal clocks) | f4f8fb1, r04 | open: not routed |
-| Placed setup slack at SS (plan gate) | no worse than -52 ps | +40.56 ps | f4f8fb1, r04 | closed |
-| Hold at every corner, FF included | >= 0 | after the clock tree +2.5 ps fast, +4.2 ps slow; after global route -10.0 ps fast | 9e6be83, r07 | open: not routed |
+| Core clock at SS, 5% OCV, 30 ps uncertainty | setup WNS >= 0 after routing | +10.2 ps after global route; placed +35.63 ps | d07047d, r09 | open: not routed |
+| Placed setup slack at SS (plan gate) | no worse than -52 ps | +35.63 ps, TNS 0 | d07047d, r09 (CI) | closed |
+| Hold at every corner, FF included | >= 0 | after the tree +1.0 ps fast, +6.6 ps slow; after global route -9.3 ps fast | d07047d, r09 | open: not routed |
 | Sustained rate | 17 cycles a track (locked, 16 lanes) | 33.99 at `FIT_LANES` 8 | 7bbc808, bench workload | open: pending row, the locked goal assumes 16 lanes |
 | Logic cells | plan 52,000 | 61,601 at 8 lanes (76,434 at 16) | bc2ee3d, r01 | planned size corrected in the specification |
-| Starting utilization | 56% | 55.64% | f4f8fb1, r04 | closed |
-| SLVT share | at most 35% of cells | 24.06% placed | f4f8fb1, r04 | closed at placement |
-| Floorplan and scan targets | pin sides, macro row, chains within 10% | pass, chains 758 to 759 and 91 | f4f8fb1, r04 | closed at placement |
-| Testbench on RTL | BENCH PASS in every run | 10 of 10 runs pass | f4f8fb1, `make bench` | closed |
-| Workload trace against the plain loop | cycle for cycle | 224 of 224 beats | f4f8fb1, bench workload | closed |
-| Mutants | 26 of 30, 14 of 20 | passed, 2 survivors now tested | 7bbc808, `make mutants` | closed |
-| Coverage | 90% lines and branches | passed | 7bbc808, `make mutants` | closed |
-| Early sign-off (constraints, taps) | pass | pass, 50,890 endpoints timed | f4f8fb1, r04 | closed |
-| Four-state reset run, scan shift | pass | pass, 17 chains shifted | f4f8fb1, r04 | closed |
+| Starting utilization | 56% | 55.66% | d07047d, r09 (CI) | closed |
+| SLVT share | at most 35% of cells | 24.03% placed | d07047d, r09 (CI) | closed at placement |
+| Floorplan and scan targets | pin sides, macro row, chains within 10% | pass, chains 758 to 759 and 91 | d07047d, r09 (CI) | closed at placement |
+| Testbench on RTL | BENCH PASS in every run | 10 of 10 runs pass | d07047d, CI | closed |
+| Workload trace against the plain loop | cycle for cycle | 224 of 224 beats | d07047d, CI | closed |
+| Mutants | 26 of 30, 14 of 20 | pass, 2 survivors that no legal input shows | d07047d, r08 | closed |
+| Coverage | 90% lines and branches | pass | d07047d, CI | closed |
+| Early sign-off (constraints, taps) | pass | pass | d07047d, CI | closed |
+| Gate simulation, equivalence, structure, crossings | pass | pass on the placed database of r04 | 5801da2, `--only` runs | open: not run on a final layout |
+| Four-state reset run, scan shift | pass | pass, 17 chains shifted | d07047d, CI | closed |
+| Clock skew at port registers | within 52 ps of the mean | 66.1 ps slow, 52.0 ps fast after the tree | 9e6be83, r06 | open |
 | IR drop | 3% per rail | not measured | | open |
+| Power | workload power | not measured | | open |
 | DRC, LVS, antennas | clean | not run | | open |
 
 ## Layout of the repository

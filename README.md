@@ -39,7 +39,7 @@ aim of 20, of which synthesis takes about 10.
 | Mutants | 26 of 30, 14 of 20 | pass, 2 survivors that no legal input shows | d07047d, r08 | closed |
 | Coverage | 90% lines and branches | pass | d07047d, CI | closed |
 | Early sign-off (constraints, taps) | pass | pass | d07047d, CI | closed |
-| Gate simulation, equivalence, structure, crossings | pass | pass on the placed database of r04 | 5801da2, `--only` runs | open: not run on a final layout |
+| Gate simulation, equivalence, RTL match, size, structure, crossings | pass | each passes on the placed database of r04 (`--only ... -D stage=placed`) | RTL f4f8fb1, r04 | open: not run on a final layout |
 | Four-state reset run, scan shift | pass | pass, 17 chains shifted | d07047d, CI | closed |
 | Clock skew at port registers | within 52 ps of the mean | 66.1 ps slow, 52.0 ps fast after the tree | 9e6be83, r06 | open |
 | IR drop | 3% per rail | not measured | | open |

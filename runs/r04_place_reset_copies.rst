@@ -37,3 +37,24 @@ row, and the placer left the macro channels nearly empty.
 
 Not run on this database: the clock tree, routing and every layout and
 timing check of the sign-off command beyond its early checks.
+
+Sign-off checks that need no routing were run on this database with
+``signoff run signoff/muskrat_tf.toml --only CHECKS -D stage=placed``, each
+in its own output folder. The results are listed below.
+
+============== ======== ================================================
+Check          Verdict  Note
+============== ======== ================================================
+size           pass     66,141 synthesized cells
+structure      pass     after the 23 reserved output bits were allowed
+crossings      pass     five schemes, shift mode not searched
+equiv          pass     63 s, compared with scan_en at 0
+rtl            pass     1,020 s
+gatesim        pass     20 of 20 runs on both netlists, 350 s
+placement      pass
+macros         pass
+grid           fail     126 supply pins of placement buffers on no net
+============== ======== ================================================
+
+The grid failure led to the ``global_connect`` after detailed placement and
+to the supply-pin test of the floorplan check (commit d07047d).

@@ -46,6 +46,31 @@ aim of 20, of which synthesis takes about 10.
 | Power | workload power | not measured | | open |
 | DRC, LVS, antennas | clean | not run | | open |
 
+## Open items and known weaknesses
+
+- No pass has finished detailed routing, so DRC, LVS, antennas, IR drop,
+  power, routed timing and the whole sign-off run are still to come.
+- Hold repair after the clock tree needs about 12,400 buffers, four times
+  the plan's budget, mostly on scan links whose flops sit on gated and free
+  branches that split at the root. Re-stitching the chains within one clock
+  branch is the planned fix.
+- The port registers' clock arrival lies 66 ps from the mean at the slow
+  corner, against 52 ps (r06).
+- The repair after global routing is skipped to save its runtime, so the
+  small misses after global route stand until a repair on the routed
+  database.
+- Two mutants survive that no input allowed by the interface can show
+  (runs/r08).
+- The scan shift simulation runs on the netlist reduced to its scan and
+  clock paths, with clock-gate enables tied low, so the gates' enable paths
+  are not exercised there.
+- The workload's cycles per track is an average over the steady state, not
+  a check of every 17-cycle window.
+- The four-state Icarus run relies on the testbench driving inputs away
+  from the clock edge, because the zero-delay latch model of the clock gate
+  races an enable that changes on the edge.
+- CI takes about 34 minutes against an aim of 20.
+
 ## Layout of the repository
 
 | Path | Contents |

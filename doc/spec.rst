@@ -282,6 +282,15 @@ precomputed word and slot-end flags, the next address computed a cycle
 ahead or a one-hot grant, must reproduce that trace cycle for cycle. An RTL
 assertion checks that each scan step makes exactly one bank access.
 
+The plain loop met its budget with room to spare. At placement (run r09)
+the worst loop path, from ``u_bank0``'s clock through the read data, the
+compare, the stop decision and the address select back to its
+``addr_in``, arrives at 695 ps against 954.5 ps required, a slack of
+259.5 ps, with about 455 ps of logic and wire after the macro's 240 ps
+clock-to-output. The other three banks have 271 to 323 ps. No
+restructuring was therefore made, and every revision since reproduces the
+recorded trace.
+
 5. Clocks, modes and scan
 =========================
 

@@ -30,5 +30,10 @@ pass from the early sign-off checks, the floorplan check, the four-state
 run and the scan shift. ``runs/placed.png`` is drawn from that placed
 database.
 
+The one-cycle scan loop, timed on the CI placement from each bank's clock
+pin to its own address pins, has a slack of 259.5 ps (``u_bank0``), 271.4,
+323.4 and 271.7 ps for the four banks at the slow corner with estimated
+wires, so the loop stays as first written.
+
 Detailed routing of the spread placement was started and had not finished
 when this record was written, so no DRC count or routed timing is given.

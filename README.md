@@ -28,6 +28,7 @@ aim of 20, of which synthesis takes about 10.
 |---|---|---|---|---|
 | Core clock at SS, 5% OCV, 30 ps uncertainty | setup WNS >= 0 after routing | +10.2 ps after global route; placed +35.63 ps | d07047d, r09 | open: not routed |
 | Placed setup slack at SS (plan gate) | no worse than -52 ps | +35.63 ps, TNS 0 | d07047d, r09 (CI) | closed |
+| One-cycle hit-search loop | met in one cycle, one bank read a step | +259.5 ps placed (worst of 4 banks); assertion and trace pass | d07047d, r09 | closed at placement |
 | Hold at every corner, FF included | >= 0 | after the tree +1.0 ps fast, +6.6 ps slow; after global route -9.3 ps fast | d07047d, r09 | open: not routed |
 | Sustained rate | 17 cycles a track (locked, 16 lanes) | 33.99 at `FIT_LANES` 8 | 7bbc808, bench workload | open: pending row, the locked goal assumes 16 lanes |
 | Logic cells | plan 52,000 | 61,601 at 8 lanes (76,434 at 16) | bc2ee3d, r01 | planned size corrected in the specification |

@@ -35,5 +35,17 @@ pin to its own address pins, has a slack of 259.5 ps (``u_bank0``), 271.4,
 323.4 and 271.7 ps for the four banks at the slow corner with estimated
 wires, so the loop stays as first written.
 
-Detailed routing of the spread placement was started and had not finished
-when this record was written, so no DRC count or routed timing is given.
+Detailed routing of the spread placement was started at 8 threads and was
+80% through its first iteration when this record was written, so no DRC
+count or routed timing is given. The router's running count of open
+violations, compared at the same points of the first iteration, was lower
+than in run r07, as the table shows.
+
+=================== ============= ==============
+First iteration     r07 (0.60)    r09 (0.45)
+=================== ============= ==============
+20% done            2,974         2,516
+70% done            8,722         7,507
+80% done            9,008         7,872
+=================== ============= ==============
+

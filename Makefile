@@ -77,20 +77,23 @@ $(STAMPS)/place.$(PLACE_DIGEST): $(STAMPS)/floorplan.$(FLOORPLAN_DIGEST)
 BACKEND  = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/backend.mk \
            WORK_HOME=$(WORK) NUM_CORES=8 DONT_USE_CELLS='$(DONT_USE)'
 
-CTS_INPUTS   = flow/backend.mk flow/cts_prepare.tcl flow/cts_repair.tcl flow/timing_summary.tcl
+CTS_INPUTS   = flow/backend.mk flow/cts_prepare.tcl flow/cts_repair.tcl flow/grt_repair.tcl \
+               flow/timing_summary.tcl
+ECO_INPUTS   = flow/eco.tcl
 FINAL_INPUTS = flow/final_timing.tcl
 VIEWS_INPUTS = flow/views.tcl
 
 CTS_DIGEST   := $(call digest,$(PLACE_DIGEST),$(CTS_INPUTS))
-FINAL_DIGEST := $(call digest,$(CTS_DIGEST),$(FINAL_INPUTS))
+ECO_DIGEST   := $(call digest,$(CTS_DIGEST),$(ECO_INPUTS))
+FINAL_DIGEST := $(call digest,$(ECO_DIGEST),$(FINAL_INPUTS))
 VIEWS_DIGEST := $(call digest,$(FINAL_DIGEST),$(VIEWS_INPUTS))
 
-.PHONY: cts grt route final views clocks
+.PHONY: cts grt route eco final views clocks
 
 cts: $(STAMPS)/cts.$(CTS_DIGEST)
 
 $(STAMPS)/cts.$(CTS_DIGEST): $(STAMPS)/place.$(PLACE_DIGEST)
-	rm -f $(STAMPS)/cts.* $(STAMPS)/grt.* $(STAMPS)/route.* $(STAMPS)/final.* $(STAMPS)/views.*
+	rm -f $(STAMPS)/cts.* $(STAMPS)/grt.* $(STAMPS)/route.* $(STAMPS)/eco.* $(STAMPS)/final.* $(STAMPS)/views.*
 	$(BACKEND) do-cts
 	cp $(RESULTS)/4_cts.odb $(VIEWS)/cts.odb
 	touch $@
@@ -98,7 +101,7 @@ $(STAMPS)/cts.$(CTS_DIGEST): $(STAMPS)/place.$(PLACE_DIGEST)
 grt: $(STAMPS)/grt.$(CTS_DIGEST)
 
 $(STAMPS)/grt.$(CTS_DIGEST): $(STAMPS)/cts.$(CTS_DIGEST)
-	rm -f $(STAMPS)/grt.* $(STAMPS)/route.* $(STAMPS)/final.* $(STAMPS)/views.*
+	rm -f $(STAMPS)/grt.* $(STAMPS)/route.* $(STAMPS)/eco.* $(STAMPS)/final.* $(STAMPS)/views.*
 	$(BACKEND) do-5_1_grt
 	cp $(RESULTS)/5_1_grt.odb $(VIEWS)/grt.odb
 	touch $@
@@ -106,14 +109,27 @@ $(STAMPS)/grt.$(CTS_DIGEST): $(STAMPS)/cts.$(CTS_DIGEST)
 route: $(STAMPS)/route.$(CTS_DIGEST)
 
 $(STAMPS)/route.$(CTS_DIGEST): $(STAMPS)/grt.$(CTS_DIGEST)
-	rm -f $(STAMPS)/route.* $(STAMPS)/final.* $(STAMPS)/views.*
+	rm -f $(STAMPS)/route.* $(STAMPS)/eco.* $(STAMPS)/final.* $(STAMPS)/views.*
 	$(BACKEND) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	cp $(RESULTS)/5_route.odb $(VIEWS)/routed.odb
 	touch $@
 
+# Repair on the extracted routed database. It starts from the routed and
+# filled 5_3_fillcell.odb each time and writes 5_route.odb, which the final
+# stage reads. The ORFS 'run' target does not pass OpenROAD's exit status, so
+# the log's last line is checked.
+eco: $(STAMPS)/eco.$(ECO_DIGEST)
+
+$(STAMPS)/eco.$(ECO_DIGEST): $(STAMPS)/route.$(CTS_DIGEST)
+	rm -f $(STAMPS)/eco.* $(STAMPS)/final.* $(STAMPS)/views.*
+	$(BACKEND) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	grep -q '^ECO complete' $(WORK)/logs/asap7/muskrat_tf/base/5_4_eco.log
+	cp $(RESULTS)/5_route.odb $(VIEWS)/eco.odb
+	touch $@
+
 final: $(STAMPS)/final.$(FINAL_DIGEST)
 
-$(STAMPS)/final.$(FINAL_DIGEST): $(STAMPS)/route.$(CTS_DIGEST)
+$(STAMPS)/final.$(FINAL_DIGEST): $(STAMPS)/eco.$(ECO_DIGEST)
 	rm -f $(STAMPS)/final.* $(STAMPS)/views.*
 	$(BACKEND) do-finish
 	$(BACKEND) do-gds

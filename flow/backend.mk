@@ -39,7 +39,7 @@ export SKIP_INCREMENTAL_REPAIR = 1
 # Routing
 # ------------------------------------------------------------------------------
 
-export POST_GLOBAL_ROUTE_TCL  = flow/timing_summary.tcl
+export POST_GLOBAL_ROUTE_TCL  = flow/grt_repair.tcl
 
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5

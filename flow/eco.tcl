@@ -1,0 +1,97 @@
+# ==============================================================================
+# eco.tcl: timing repair on the routed database, on extracted parasitics
+# ==============================================================================
+
+# Reads the routed and filled database, extracts it, repairs setup and hold
+# at both corners, and routes the changed nets again. The result replaces
+# 5_route.odb, which the final stage reads. Run from the ORFS 'run' target.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_3_fillcell.odb 5_route.sdc
+set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
+
+set block   [ord::get_db_block]
+set summary [file join [file dirname [info script]] timing_summary.tcl]
+
+# Extracted parasitics, read once for each corner: read once, the fast
+# corner was a few ps off in earlier runs.
+proc read_extracted {name} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(RESULTS_DIR)/$name.spef
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(RESULTS_DIR)/$name.spef
+  }
+}
+
+define_process_corner -ext_model_index 0 X
+read_extracted 5_4_eco_before
+puts "ECO: timing of the routed database"
+source $summary
+
+# ------------------------------------------------------------------------------
+# Repair
+# ------------------------------------------------------------------------------
+
+# Every instance's master and place, to find what the repair changes
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
+
+remove_fillers
+global_route -start_incremental
+repair_timing -setup_margin 0 -hold_margin $::env(HOLD_SLACK_MARGIN) \
+  -max_buffer_percent 5 -verbose
+detailed_placement
+check_placement -verbose
+
+# Wires of every net on a new, moved or resized instance are removed, so that
+# the router connects them afresh.
+set changed 0
+set nets [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isFiller]} continue
+  set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
+  incr changed
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    dict set nets [$net getName] $net
+  }
+}
+set rewired 0
+dict for {name net} $nets {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr rewired
+  }
+}
+puts "ECO: $changed instances new, moved or resized; wires of $rewired nets removed"
+
+global_route -end_incremental \
+  -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+
+# ------------------------------------------------------------------------------
+# Routing and fill
+# ------------------------------------------------------------------------------
+
+detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt \
+  -output_maze $::env(RESULTS_DIR)/maze_eco.log -verbose 1
+if {![design_is_routed]} {
+  error "eco: nets left unrouted"
+}
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+read_extracted 5_4_eco_after
+puts "ECO: timing after repair and routing"
+source $summary
+
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+puts "ECO complete"

@@ -1,0 +1,20 @@
+# ==============================================================================
+# grt_repair.tcl: hold repair on global-route parasitics
+# ==============================================================================
+
+# Sourced after global routing. Run r09 met hold at both corners on placement
+# parasitics after the tree, and read -9.3 ps at the fast corner here, on
+# about fifty endpoints. Only hold is repaired: setup stood at +10.2 ps, and
+# the full incremental repair spent over ten minutes on the scan enable.
+source [file join [file dirname [info script]] timing_summary.tcl]
+
+global_route -start_incremental
+repair_timing -hold -setup_margin 0 -hold_margin $::env(HOLD_SLACK_MARGIN) \
+  -max_buffer_percent 5 -verbose
+detailed_placement
+check_placement -verbose
+global_route -end_incremental \
+  -congestion_report_file $::env(REPORTS_DIR)/congestion_post_hold_repair.rpt
+
+estimate_parasitics -global_routing
+source [file join [file dirname [info script]] timing_summary.tcl]

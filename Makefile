@@ -193,8 +193,12 @@ check-floorplan: place
 	    grep -q "FLOORPLAN CHECK FAIL" $(BUILD)/check_floorplan_$$damage.log; \
 	done
 
+# SLVT share and scan shift read the placed database in CI, and the final
+# one in the sign-off target.
+CHECK_DB ?= $(VIEWS)/placed.odb
+
 vt-share: place
-	DATABASE=$(VIEWS)/placed.odb $(OPENROAD) scripts/vt_share.tcl
+	DATABASE=$(CHECK_DB) $(OPENROAD) scripts/vt_share.tcl
 
 # No control output unknown after either reset, in Icarus, and the same run
 # failing with one reset removed
@@ -204,11 +208,11 @@ four-state:
 	    echo "four_state passed with a reset removed"; exit 1; \
 	fi
 
-# A pattern through every scan chain of the placed netlist, and a cut chain
+# A pattern through every scan chain of the netlist, and a cut chain
 # that must fail
 scan-shift: place
-	tests/scan_shift/run $(VIEWS)/placed.odb --work $(BUILD)/scan_shift
-	if tests/scan_shift/run $(VIEWS)/placed.odb --cut 7 --work $(BUILD)/scan_shift_bad > $(BUILD)/scan_shift_bad.log 2>&1; then \
+	tests/scan_shift/run $(CHECK_DB) --work $(BUILD)/scan_shift
+	if tests/scan_shift/run $(CHECK_DB) --cut 7 --work $(BUILD)/scan_shift_bad > $(BUILD)/scan_shift_bad.log 2>&1; then \
 	    echo "scan_shift passed with chain 7 cut"; exit 1; \
 	fi
 
@@ -220,5 +224,6 @@ ci:
 signoff: final
 	status=0; \
 	signoff run $(CONFIG) -j 8 --out $(BUILD)/signoff/muskrat_tf || status=1; \
-	$(MAKE) -k check-floorplan vt-share four-state scan-shift clocks || status=1; \
+	$(MAKE) -k check-floorplan four-state clocks || status=1; \
+	$(MAKE) -k vt-share scan-shift CHECK_DB=$(VIEWS)/final.odb || status=1; \
 	exit $$status

@@ -197,8 +197,13 @@ check-floorplan: place
 # one in the sign-off target.
 CHECK_DB ?= $(VIEWS)/placed.odb
 
+# The second run holds the same cells to a limit of 10%, and must fail.
 vt-share: place
 	DATABASE=$(CHECK_DB) $(OPENROAD) scripts/vt_share.tcl
+	if DATABASE=$(CHECK_DB) LIMIT_PCT=10 $(OPENROAD) scripts/vt_share.tcl > $(BUILD)/vt_share_bad.log 2>&1; then \
+	    echo "vt_share passed a limit of 10%"; exit 1; \
+	fi
+	grep -q "VT SHARE FAIL" $(BUILD)/vt_share_bad.log
 
 # No control output unknown after either reset, in Icarus, and the same run
 # failing with one reset removed

@@ -92,12 +92,21 @@ foreach inst [$block getInsts] {
   # flops of a chain stand close together.
   set band [expr {int($x / ($column * $dbu))}]
   set key  [expr {$band % 2 ? -$y : $y}]
-  lappend flops($root) [list $band $key $inst]
+  lappend flops($root) [list $band $key $inst [[$inst findITerm CLK] getNet]]
 }
 
+# A link that joins two clock branches (a gate's output and the free tree,
+# or two gates) sees the skew between them with only a few ps of data delay,
+# and such links took most of the hold buffers after the clock tree. The
+# flops on each clock net are therefore walked on their own, and the nets
+# follow in the order in which the walk first reaches them.
 foreach root {clk pclk} {
-  set walk [lsort -integer -index 0 [lsort -integer -index 1 $flops($root)]]
-  set flops($root) [lmap entry $walk {lindex $entry 2}]
+  set walk     [lsort -integer -index 0 [lsort -integer -index 1 $flops($root)]]
+  set branches [dict create]
+  foreach entry $walk {
+    dict lappend branches [lindex $entry 3] [lindex $entry 2]
+  }
+  set flops($root) [concat {*}[dict values $branches]]
 }
 
 # ------------------------------------------------------------------------------

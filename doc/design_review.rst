@@ -139,9 +139,9 @@ it.
        each of the 816 SRAM input pins are budgeted on top and placed on the
        register-launched branches.
      - first synthesis cell count (run r01). Open: the hold repair after
-       the clock tree (runs r05 to r07) needed 13,659 buffers, about four
-       times the budget, mostly on scan links between gated and free clock
-       branches.
+       the clock tree needed 12,373 to 13,659 buffers (runs r07, r09),
+       mostly on scan links between clock branches. Stitching each branch
+       on its own brought it to 5,278 (run r11), 1.6 times the budget.
    * - S1
      - A reset in the middle of an event left a partial event that was then
        fitted as a whole one.

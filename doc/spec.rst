@@ -318,7 +318,11 @@ Every register is a scan flop, the reset synchronizers included. Full scan
 uses 16 chains on ``clk`` (``scan_in[15:0]``) and one on ``pclk``
 (``scan_in[16]``). Each ``clk`` chain is within 10% of the mean length. The
 chains are stitched after global placement by walking columns of the core,
-so neighbours in a chain stand close together. The kit's scan flop has only
+so neighbours in a chain stand close together. The flops on each clock net
+(a clock gate's output or the free tree) are walked on their own, and the
+nets follow in the order in which the walk first reaches them. A link
+between two branches sees their skew with only a few picoseconds of data
+delay, and such links took 8,169 of the 12,373 hold buffers of run r09. The kit's scan flop has only
 an inverted output, so each stage inverts. In run r04 the 12,221 scan flops
 form 14 ``clk`` chains of 758 flops, 2 of 759 and a ``pclk`` chain of 91.
 Resets act only through the data inputs of the registers, so the values
@@ -577,8 +581,11 @@ with 8. Eight lanes are the nearer to the planned 52,000, so ``FIT_LANES``
 is 8 and the block takes one track every 34 cycles. Neither count is near
 the plan, so the planned size is corrected to the measured 61,600 logic
 cells. Hold buffers, budgeted at about 3,300, come on top. The first clock
-trees needed 13,659 (run r07), most of them on scan links, which the budget
-did not foresee. The table gives the measured
+trees needed 12,373 to 13,659 (runs r07 and r09), most of them on scan links
+between clock branches, which the budget did not foresee. Stitching each
+branch on its own (section 5.2) brought the count to 5,278 at the same
+placement, still 1.6 times the budget, now mostly on functional paths
+between branches and from input ports. The table gives the measured
 count of each unit at 8 lanes beside the plan.
 
 =================================================== ========= ===========

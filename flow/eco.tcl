@@ -29,6 +29,21 @@ read_extracted 5_4_eco_before
 puts "ECO: timing of the routed database"
 source $summary
 
+# A routed database that meets setup and hold at both corners is passed on
+# unchanged, because any edit costs another detailed route of the block.
+set worst 0.0
+foreach corner $::env(CORNERS) {
+  foreach side {max min} {
+    set worst [expr {min($worst, [sta::worst_slack_scene [sta::find_scene $corner] $side])}]
+  }
+}
+if {$worst >= 0.0} {
+  orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+  puts "ECO: nothing to repair"
+  puts "ECO complete"
+  exit
+}
+
 # ------------------------------------------------------------------------------
 # Repair
 # ------------------------------------------------------------------------------

@@ -74,6 +74,73 @@ proc slow_arrival {iterm} {
   return ""
 }
 
+# The net at the top of the buffered branch: a clock gate's output or the
+# clock port
+proc branch_root {net} {
+  while {[set driver [net_driver $net]] ne ""} {
+    set inst [$driver getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} break
+    set net [[$inst findITerm A] getNet]
+  }
+  return $net
+}
+
+# Net at or below the root, within reach of the point, whose arrival plus
+# the estimated delay of a buffer pair comes nearest the target
+proc nearest_feed {root point target pair_delay} {
+  set reach         250
+  set pair_delay_um 0.52e-12
+
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  lassign $point pin_x pin_y
+  set best   ""
+  set source ""
+  set report ""
+  foreach net [tree_nets $root] {
+    set driver [net_driver $net]
+    if {$driver eq ""} continue
+    lassign [lrange [$driver getAvgXY] 1 2] x y
+    set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
+    if {$distance > $reach} continue
+    set arrival [slow_arrival $driver]
+    if {$arrival eq ""} continue
+    set estimate [expr {$arrival + $pair_delay + $pair_delay_um * $distance}]
+    set cost     [expr {abs($estimate - $target) + 0.05e-12 * $distance}]
+    if {$best eq "" || $cost < $best_cost} {
+      set best      $net
+      set best_cost $cost
+      set source    [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+      set report    [format "%.1f um, estimate %.1f ps, target %.1f ps" $distance \
+                       [expr {$estimate * 1e12}] [expr {$target * 1e12}]]
+    }
+  }
+  return [list $best $source $report]
+}
+
+# Each feed is {load pin, feeding net, location beside the pin, location
+# beside the net's driver}. The resizer needs parasitics for the nets it
+# splits, so each round of buffers is preceded by an estimate.
+proc insert_pairs {prefix feeds} {
+  estimate_parasitics -placement
+  set index 0
+  foreach feed $feeds {
+    lassign $feed pin net location source
+    insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -net [$net getName] -load_pins $pin \
+      -location $location -buffer_name clkbuf_${prefix}_$index -net_name clknet_${prefix}_$index
+    incr index
+  }
+
+  estimate_parasitics -placement
+  set index 0
+  foreach feed $feeds {
+    lassign $feed pin net location source
+    set buffer [[net_driver [[sta::sta_to_db_pin $pin] getNet]] getInst]
+    insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -net [$net getName] -load_pins [get_pins [$buffer getName]/A] \
+      -location $source -buffer_name clkbuf_${prefix}_feed_$index -net_name clknet_${prefix}_feed_$index
+    incr index
+  }
+}
+
 # ------------------------------------------------------------------------------
 # Clock arrivals of the built tree
 # ------------------------------------------------------------------------------
@@ -102,10 +169,8 @@ dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
 # one whose arrival, plus the pair's estimated delay, comes nearest to a point
 # 20 ps ahead of the registers that launch into the SRAM. Its inputs have
 # about 700 ps of setup slack, and an early clock helps its read paths.
-set sram_lead     20e-12
-set sram_reach    250
-set pair_delay    55e-12
-set pair_delay_um 0.52e-12
+set sram_lead       20e-12
+set sram_pair_delay 55e-12
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
@@ -127,54 +192,97 @@ foreach entry $::sram_clocks {
   }
   set target [expr {[tcl::mathop::+ {*}$launch] / [llength $launch] - $sram_lead}]
 
-  set best ""
-  foreach net [tree_nets [$block findNet $root_name]] {
-    set driver [net_driver $net]
-    if {$driver eq ""} continue
-    lassign [lrange [$driver getAvgXY] 1 2] x y
-    set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
-    if {$distance > $sram_reach} continue
-    set arrival [slow_arrival $driver]
-    if {$arrival eq ""} continue
-    set estimate [expr {$arrival + $pair_delay + $pair_delay_um * $distance}]
-    set cost     [expr {abs($estimate - $target) + 0.05e-12 * $distance}]
-    if {$best eq "" || $cost < $best_cost} {
-      set best      $net
-      set best_cost $cost
-      set source    [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
-      set report    [format "%.1f um, estimate %.1f ps, target %.1f ps" $distance \
-                       [expr {$estimate * 1e12}] [expr {$target * 1e12}]]
-    }
-  }
+  lassign [nearest_feed [$block findNet $root_name] [list $pin_x $pin_y] $target $sram_pair_delay] \
+    best source report
   if {$best eq ""} {
-    error "cts_repair: no clock net within $sram_reach um of $name"
+    error "cts_repair: no clock net within reach of $name"
   }
   $pin connect $best
-  lappend sram_feeds [list $name $best [expr {$pin_x / double($dbu) - 3.0}] \
-                        [expr {$pin_y / double($dbu)}] $source]
+  lappend sram_feeds [list [get_pins $name/clk] $best \
+                        [list [expr {$pin_x / double($dbu) - 3.0}] [expr {$pin_y / double($dbu)}]] $source]
   puts "SRAM clock: $name fed from [$best getName], $report"
 }
+insert_pairs sram $sram_feeds
 
-# The resizer needs parasitics for the nets it splits, so each round of
-# buffers is preceded by an estimate.
-estimate_parasitics -placement
-set index 0
-foreach feed $sram_feeds {
-  lassign $feed name net x y source
-  insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -net [$net getName] -load_pins [get_pins $name/clk] \
-    -location [list $x $y] -buffer_name clkbuf_sram_$index -net_name clknet_sram_$index
-  incr index
+# ------------------------------------------------------------------------------
+# Port registers
+# ------------------------------------------------------------------------------
+
+# Sign-off holds every register on a port path within 52 ps of its clock's
+# mean arrival (5% of the clk period). The reset synchronizer beside rst_n,
+# in the macro channels at the bottom edge, was clocked 80 to 94 ps after the
+# mean. A port register further than 30 ps from the mean at either corner is
+# taken off its leaf and fed by a buffer pair from its own branch, like the
+# SRAMs. The rest of the bound is left for routing. A register's clock pin
+# (0.6 fF) makes the pair 14 ps faster than an SRAM's (25 fF) does.
+set port_limit      30e-12
+set port_pair_delay 41e-12
+
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+set data_inputs {}
+foreach port [all_inputs] {
+  if {[get_full_name $port] ni $clock_ports} {
+    lappend data_inputs $port
+  }
+}
+
+set port_registers [dict create]
+foreach end [find_timing_paths -from $data_inputs -path_delay max -group_path_count 1000000 \
+               -endpoint_path_count 1 -unique_paths_to_endpoint] {
+  if {[get_property $end startpoint_clock] eq ""} continue
+  dict set port_registers [get_full_name [[get_property $end endpoint] instance]] 1
+}
+foreach end [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 1000000 \
+               -endpoint_path_count 1 -unique_paths_to_endpoint] {
+  if {[get_property $end endpoint_clock] eq ""} continue
+  set start [get_property $end startpoint]
+  if {[$start is_top_level_port]} continue
+  dict set port_registers [get_full_name [$start instance]] 1
 }
 
 estimate_parasitics -placement
-set index 0
-foreach feed $sram_feeds {
-  lassign $feed name net x y source
-  set buffer [[net_driver [[[$block findInst $name] findITerm clk] getNet]] getInst]
-  insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -net [$net getName] -load_pins [get_pins [$buffer getName]/A] \
-    -location $source -buffer_name clkbuf_sram_feed_$index -net_name clknet_sram_feed_$index
-  incr index
+set port_feeds {}
+dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
+  set times [dict create]
+  dict for {pin corners} $pins {
+    dict for {corner time} $corners {
+      dict lappend times $corner $time
+    }
+  }
+  set means [dict map {corner values} $times {
+    expr {[tcl::mathop::+ {*}$values] / [llength $values]}
+  }]
+
+  dict for {pin corners} $pins {
+    set name [get_full_name [$pin instance]]
+    if {![dict exists $port_registers $name]} continue
+    set offset 0.0
+    dict for {corner time} $corners {
+      set offset [expr {max($offset, abs($time - [dict get $means $corner]))}]
+    }
+    if {$offset <= $port_limit} continue
+
+    set iterm [sta::sta_to_db_pin $pin]
+    lassign [lrange [$iterm getAvgXY] 1 2] pin_x pin_y
+    lassign [nearest_feed [branch_root [$iterm getNet]] [list $pin_x $pin_y] [dict get $means slow] \
+                    $port_pair_delay] best source report
+    if {$best eq ""} {
+      error "cts_repair: no clock net within reach of $name"
+    }
+    $iterm disconnect
+    $iterm connect $best
+    lappend port_feeds [list $pin $best \
+                          [list [expr {$pin_x / double($dbu)}] [expr {$pin_y / double($dbu)}]] $source]
+    puts [format "Port register: %s %.1f ps off %s, fed from %s, %s" $name [expr {$offset * 1e12}] \
+            $clock [$best getName] $report]
+  }
 }
+insert_pairs port $port_feeds
 
 # ------------------------------------------------------------------------------
 # Constraints against the built tree

@@ -39,6 +39,9 @@ export SKIP_INCREMENTAL_REPAIR = 1
 # Routing
 # ------------------------------------------------------------------------------
 
+# The platform sets layer capacity at floorplan, and it is stored in the
+# database, so the change for routing is made just before global route.
+export PRE_GLOBAL_ROUTE_TCL   = flow/grt_layers.tcl
 export POST_GLOBAL_ROUTE_TCL  = flow/grt_repair.tcl
 
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5

@@ -61,24 +61,22 @@ repair_timing -setup_margin 0 -hold_margin $::env(HOLD_SLACK_MARGIN) \
 detailed_placement
 check_placement -verbose
 
-# Wires of every net on a new, moved or resized instance are removed, so that
-# the router connects them afresh.
+# Given the routed database with only the changed nets' wires removed, the
+# router of run r10 assigned tracks to every guide again, as in a full
+# route, and counted 648,140 violations at 40% of its first iteration. Every
+# signal wire is therefore removed, and all nets are routed from the guides.
 set changed 0
-set nets [dict create]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isFiller]} continue
   set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
   set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
-  incr changed
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-    dict set nets [$net getName] $net
+  if {![dict exists $before $name] || [dict get $before $name] ne $now} {
+    incr changed
   }
 }
 set rewired 0
-dict for {name net} $nets {
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire

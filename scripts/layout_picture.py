@@ -37,11 +37,12 @@ view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
 view.set_config("text-visible", "false")
 
-# Cell and macro outlines, and the metal layers when WIRES is set
+# Cell and macro outlines, or the metal layers when WIRES is set. Filler
+# cells cover a routed core, so their outlines would hide the wiring.
 colours = {"OUTLINE": 0x404040}
 if os.environ.get("WIRES"):
-    colours.update({"M2": 0xff3030, "M3": 0x20a020, "M4": 0xe0a000, "M5": 0xa020c0,
-                    "M6": 0x00b0b0, "M7": 0x808000})
+    colours = {"M2": 0xff3030, "M3": 0x20a020, "M4": 0xe0a000, "M5": 0xa020c0,
+               "M6": 0x00b0b0, "M7": 0x808000}
 iterator = view.begin_layers()
 while not iterator.at_end():
     properties = iterator.current()

@@ -421,18 +421,18 @@ area and with the cell area measured on the floorplan of run r03, whose
 starting utilization is 55.6%. The core was sized from an estimate of
 10,156 um2 made from the synthesized netlist before scan replacement.
 
-====================================================================== ================
-Item                                                                   Value
-====================================================================== ================
-large macros, 10 x 20.33 um x 166.6 um                                 33,869.78 um2
-hit banks, 4 x 16.72 um x 42.0 um                                      2,808.96 um2
-macro area                                                             36,678.74 um2
-standard-cell area, plan estimate                                      7,300 um2
-core area at 0.56, plan estimate                                       78,533 um2
-core side, plan estimate                                               280.2 um
-standard-cell area after scan replacement, measured at 8 lanes         9,846 um2
-core side (5,355 sites by 1,071 rows)                                289.17 um
-====================================================================== ================
+============================================================== =============
+Item                                                           Value
+============================================================== =============
+large macros, 10 x 20.33 um x 166.6 um                         33,869.78 um2
+hit banks, 4 x 16.72 um x 42.0 um                              2,808.96 um2
+macro area                                                     36,678.74 um2
+standard-cell area, plan estimate                              7,300 um2
+core area at 0.56, plan estimate                               78,533 um2
+core side, plan estimate                                       280.2 um
+standard-cell area after scan replacement, measured at 8 lanes 9,846 um2
+core side (5,355 sites by 1,071 rows)                          289.17 um
+============================================================== =============
 
 8.2 Macro row
 -------------
@@ -522,9 +522,13 @@ The clock enters at the south centre, which lies in the channel of
 ``u_fit_mem2`` and ``u_fit_mem3``. The SRAM clock pins are taken off the
 clock net before clock tree synthesis, so that the tree builder builds one
 tree of BUFx12 buffers for the registers and clock gates, with the wire RC
-of M5. After the tree each SRAM clock pin is hung on the ungated register
-leaf whose buffer is nearest the pin, so that each macro shares most of its
-clock path with the registers that drive and capture it. The constraints
+of M5. After the tree each SRAM clock pin is fed by a pair of buffers from
+the tree net whose arrival, plus the pair's delay, comes nearest to 20 ps
+ahead of the registers that launch into the macro. A port register more
+than 30 ps from its clock's mean arrival is fed the same way from a net of
+its own branch, because the port registers must lie within 5% of the
+period (52 ps) of the mean. In run r10 the reset synchronizer in the macro
+channels at the south edge was 90.8 ps late without this. The constraints
 are then read again against the built tree, so that the port budgets count
 from the registers' mean arrival, and setup and hold are repaired with
 ``scan_en`` left free so that the shift paths get hold repair too.

@@ -9,57 +9,80 @@ in ASAP7 at 962 MHz with 14 SRAM macros, from hand-written SystemVerilog
 through OpenROAD-flow-scripts with the project's own floorplan, grid, scan
 and clock scripts.
 
-![Placed layout](runs/placed.png)
+![Routed layout](runs/routed.png)
 
 ## Status
 
-The design is **not signed off**, and the full sign-off run has not been
-made. The block is placed on the designed floorplan and meets the
-placed-timing gate, its clock tree meets setup and hold at both corners
-before routing, and global routing has no overflow. Detailed routing has
-not yet finished on any pass: the first passes packed the band too densely
-for the router (run r07), and the spread placement of run r09 was still
-routing when this table was written. The RTL is not frozen. The table gives
-every target against its measured result, with the commit and run that
-produced it. CI (`.ci/run`) passed at commit d07047d in 34 minutes, over its
-aim of 20, of which synthesis takes about 10.
+The design is **not signed off**. Run r10 (commit fac8b8c) took the full
+design to GDS, and the whole sign-off run on that GDS, in both modes, ended
+`SIGNOFF FAIL`: 24 checks pass, and slack (hold), clocks and electrical
+fail, each by a few items that are listed in `signoff/pending` with their
+figures. Setup is met at every corner after routing, the layout has no DRC
+marker or router violation, and LVS passes. The repair on the routed
+database did not finish in that run (runs/r10_first_gds.rst), so the hold
+misses of routing stand. Later commits cut the hold buffers by more than
+half (run r11) and fix the port-register clock offset at the tree; they
+have not yet been routed.
+
+The RTL is frozen at commit f4f8fb1, the last change to `rtl/`. At freeze
+the standard-cell area after scan replacement is 9,861 um2 and the macro
+area 36,678.74 um2, so the core at the specification's starting
+utilization of 56% is a square of 289.17 um (55.66% measured). From here on
+an RTL change needs a reason from a report, a review row or a failing test,
+given in its commit.
+
+The table gives every target against its measured result, with the commit
+and run that produced it. CI (`.ci/run`) passed at commit d07047d in 34
+minutes, over its aim of 20, of which synthesis takes about 10.
 
 | Target | Limit | Measured | Commit, run | State |
 |---|---|---|---|---|
-| Core clock at SS, 5% OCV, 30 ps uncertainty | setup WNS >= 0 after routing | +10.2 ps after global route; placed +35.63 ps | d07047d, r09 | open: not routed |
+| Core clock at SS, 5% OCV, 30 ps uncertainty | setup slack >= 0 | +55.4 ps after routing (TT +167.9, FF +209.9); shift +696.2 ps | fac8b8c, r10 | closed on r10 |
 | Placed setup slack at SS (plan gate) | no worse than -52 ps | +35.63 ps, TNS 0 | d07047d, r09 (CI) | closed |
-| One-cycle hit-search loop | met in one cycle, one bank read a step | +259.5 ps placed (worst of 4 banks); assertion and trace pass | d07047d, r09 | closed at placement |
-| Hold at every corner, FF included | >= 0 | after the tree +1.0 ps fast, +6.6 ps slow; after global route -9.3 ps fast | d07047d, r09 | open: not routed |
+| One-cycle hit-search loop | met in one cycle, one bank read a step | +259.5 ps placed (worst of 4 banks); assertion and trace pass | d07047d, r09 | closed at placement; routed setup met in r10 |
+| Hold at every corner, FF included | >= 0 | -24.1 ps SS, -13.4 ps TT, -24.3 ps FF after routing (33, 61 and 290 endpoints) | fac8b8c, r10 | open: pending row |
+| Hold buffers | plan budget about 3,300 | 12,373 after the tree (r10); 5,278 with branch stitching | fac8b8c r10, cbdc57f r11 | open |
 | Sustained rate | 17 cycles a track (locked, 16 lanes) | 33.99 at `FIT_LANES` 8 | 7bbc808, bench workload | open: pending row, the locked goal assumes 16 lanes |
-| Logic cells | plan 52,000 | 61,601 at 8 lanes (76,434 at 16) | bc2ee3d, r01 | planned size corrected in the specification |
-| Starting utilization | 56% | 55.66% | d07047d, r09 (CI) | closed |
-| SLVT share | at most 35% of cells | 24.03% placed | d07047d, r09 (CI) | closed at placement |
-| Floorplan and scan targets | pin sides, macro row, chains within 10% | pass, chains 758 to 759 and 91 | d07047d, r09 (CI) | closed at placement |
-| Testbench on RTL | BENCH PASS in every run | 10 of 10 runs pass | d07047d, CI | closed |
-| Workload trace against the plain loop | cycle for cycle | 224 of 224 beats | d07047d, CI | closed |
-| Mutants | 26 of 30, 14 of 20 | pass, 2 survivors that no legal input shows | d07047d, r08 | closed |
-| Coverage | 90% lines and branches | pass | d07047d, CI | closed |
-| Early sign-off (constraints, taps) | pass | pass | d07047d, CI | closed |
-| Gate simulation, equivalence, RTL match, size, structure, crossings | pass | each passes on the placed database of r04 (`--only ... -D stage=placed`) | RTL f4f8fb1, r04 | open: not run on a final layout |
-| Four-state reset run, scan shift | pass | pass, 17 chains shifted | d07047d, CI | closed |
-| Clock skew at port registers | within 52 ps of the mean | 66.1 ps slow, 52.0 ps fast after the tree | 9e6be83, r06 | open |
-| IR drop | 3% per rail | not measured | | open |
-| Power | workload power | not measured | | open |
-| DRC, LVS, antennas | clean | not run | | open |
+| Logic cells | plan 52,000 | 61,623 at 8 lanes (76,434 at 16) | fac8b8c, r10 | planned size corrected in the specification |
+| Starting utilization | 56% | 55.66% placed; 58.27% after routing | d07047d r09 (CI), fac8b8c r10 | closed |
+| SLVT share | at most 35% of cells | 19.54% after routing (24.03% placed) | fac8b8c, r10 | closed |
+| Floorplan and scan targets | pin sides, macro row, chains within 10% | pass, chains 758 to 759 and 91 | d07047d, r09 (CI) | closed |
+| Testbench, workload trace, coverage, mutants | pass | pass in the whole run; lines 99.6%, branches 98.6%, mutants 96.7% and 95.0% | fac8b8c, r10 | closed |
+| Gate simulation, equivalence, RTL match, size, structure, crossings | pass | pass on the final netlist | fac8b8c, r10 | closed |
+| Port-register clock offset | within 52.0 ps of the mean | 90.8 ps SS, 77.8 ps TT, 69.9 ps FF after routing; 28.4 ps and 22.0 ps after the tree with the fix | fac8b8c r10, 845aa6a | open: pending row |
+| Clock-pin slew at TT | at most 60 ps | 180 ps on 2 of 12,221 pins (trunk-net sinks) | fac8b8c, r10 | open: pending row |
+| Capacitance, port buffers | within Liberty, a buffer at every port | 2 pins over (25.22 fF against 23.04); `scan_in[9]`, `scan_in[16]` unbuffered | fac8b8c, r10 | open: pending row |
+| IR drop | 3% per rail | 0.62% (4.35 mV), estimate on the SRAMs' stated power | fac8b8c, r10 | closed |
+| Power | workload power | 90.5 mW, of which 74.0 mW SRAMs (estimate) | fac8b8c, r10 | measured |
+| DRC, LVS, routing, antennas | clean | 0 markers (180 of 900 windows), LVS pass, 0 router violations, no antenna rules in the kit | fac8b8c, r10 | closed on r10 |
+| Four-state reset run, scan shift | pass | four-state pass on the RTL; all 17 chains shift on the final netlist; each fails on its damaged copy | fac8b8c, r10 | closed |
+| Whole sign-off run | SIGNOFF PASS | SIGNOFF FAIL: slack, clocks, electrical; goals open | fac8b8c, r10 | open |
+
+The sign-off command is run on the final database by `make signoff`. In run
+r10 the final stage was run by hand on the routed database, because the ECO
+stage had been stopped, so that database is not what `make final` now
+builds: the ECO stage now routes every net again when it repairs anything.
 
 ## Open items and known weaknesses
 
-- No pass has finished detailed routing, so DRC, LVS, antennas, IR drop,
-  power, routed timing and the whole sign-off run are still to come.
-- Hold repair after the clock tree needs about 12,400 buffers, four times
-  the plan's budget, mostly on scan links whose flops sit on gated and free
-  branches that split at the root. Re-stitching the chains within one clock
-  branch is the planned fix.
-- The port registers' clock arrival lies 66 ps from the mean at the slow
-  corner, against 52 ps (r06).
-- The repair after global routing is skipped to save its runtime, so the
-  small misses after global route stand until a repair on the routed
-  database.
+- Hold after routing misses by up to 24 ps: scan inputs without a port
+  buffer at SS and TT, and the fit SRAMs' write enables at FF. The global
+  route estimate read +4.5 ps (fast) and +13.0 ps (slow) on the same
+  paths, so the 5 ps margin there does not carry through routing.
+- The repair on the routed database needs a full detailed route (about two
+  hours at 8 threads), because the router reassigns every guide. The first
+  attempt, which kept the unchanged wires, was stopped at 648,140
+  violations.
+- Detailed routing takes about two hours at 8 threads and 31 GB, most of
+  it on M2 violations at the cells' pins. Commit 2fc6a42 moves global
+  routing up from M2 and M3, judged so far only at global route.
+- Hold buffers after the tree are 1.6 times the budget even with branch
+  stitching, now mostly on functional paths between clock branches and
+  from input ports.
+- Two flops hang on a trunk net of the clock tree behind a long-wire
+  buffer, with 180 ps of clock slew.
+- The port-register fix and branch stitching have been judged at the
+  clock tree and global route only.
 - Two mutants survive that no input allowed by the interface can show
   (runs/r08).
 - The scan shift simulation runs on the netlist reduced to its scan and
@@ -70,6 +93,8 @@ aim of 20, of which synthesis takes about 10.
 - The four-state Icarus run relies on the testbench driving inputs away
   from the clock edge, because the zero-delay latch model of the clock gate
   races an enable that changes on the edge.
+- The hand-off views (`make views`) have not been built from a routed
+  database.
 - CI takes about 34 minutes against an aim of 20.
 
 ## Layout of the repository

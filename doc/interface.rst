@@ -1,6 +1,6 @@
-=====================================
+======================================
 Muskrat-TF port and register interface
-=====================================
+======================================
 
 Muskrat-TF receives 8-layer tracks and clustered hits of one detector tower,
 and sends refitted 12-layer tracks with duplicates removed. This document
@@ -65,14 +65,14 @@ beat stable while it waits.
 
 One beat of ``trk_in_tdata`` carries one track. Its fields are given below.
 
-============== ========= ================================================
-Field          Bits      Meaning
-============== ========= ================================================
-sector         6:0       sector, 0 to 119
-x[i]           18+12i:7+12i for i = 0 to 10, unsigned coordinate
-id[j]          152+14j:139+14j for j = 0 to 7, first-stage hit ID
-tag            255:251   event tag
-============== ========= ================================================
+====== =============== ====================================
+Field  Bits            Meaning
+====== =============== ====================================
+sector 6:0             sector, 0 to 119
+x[i]   18+12i:7+12i    for i = 0 to 10, unsigned coordinate
+id[j]  152+14j:139+14j for j = 0 to 7, first-stage hit ID
+tag    255:251         event tag
+====== =============== ====================================
 
 So ``x[0]`` is bits 18:7, ``x[10]`` is bits 138:127, ``id[0]`` is bits
 152:139 and ``id[7]`` is bits 250:237. ``trk_in_tlast`` marks the last track
@@ -100,15 +100,15 @@ Bits   Meaning
 
 The sideband of a hit beat is given below.
 
-================= ===========================================================
-Signal            Meaning
-================= ===========================================================
-``hit_tdest``     layer: 0 pixel, 1 to 3 strip layers 1 to 3
-``hit_tuser[4:0]`` module slot, 0 to 31
-``hit_tuser[5]``  empty event: no hits, ``hit_tlast`` also set
+=================== ============================================
+Signal              Meaning
+=================== ============================================
+``hit_tdest``       layer: 0 pixel, 1 to 3 strip layers 1 to 3
+``hit_tuser[4:0]``  module slot, 0 to 31
+``hit_tuser[5]``    empty event: no hits, ``hit_tlast`` also set
 ``hit_tuser[10:6]`` event tag
-``hit_tlast``     last beat of the event's hits
-================= ===========================================================
+``hit_tlast``       last beat of the event's hits
+=================== ============================================
 
 A slot holds up to 16 hits in coordinate order and is sent as one to four
 consecutive beats of its layer, of which only the last may be partial.
@@ -121,18 +121,18 @@ not sent is empty.
 One beat of ``trk_out_tdata`` carries one result. Its fields are given
 below, and bits 191:169 are zero.
 
-=============== ========= ===================================================
-Field           Bits      Meaning
-=============== ========= ===================================================
-p[0] to p[4]    18k+17:18k helix parameters, signed
-chi2            107:90    chi-square, unsigned
-sector          114:108   sector of the input track
-tag             119:115   event tag
-index           127:120   index of the track within its input event, from 0
+================ ============= =====================================================
+Field            Bits          Meaning
+================ ============= =====================================================
+p[0] to p[4]     18k+17:18k    helix parameters, signed
+chi2             107:90        chi-square, unsigned
+sector           114:108       sector of the input track
+tag              119:115       event tag
+index            127:120       index of the track within its input event, from 0
 hit[0] to hit[3] 136+9l:128+9l extra-layer hit ID of layer l, 0 if missing
-missing         167:164   missing-layer mask, bit l for layer l
-parity          168       a fit constant read for this track had a parity error
-=============== ========= ===================================================
+missing          167:164       missing-layer mask, bit l for layer l
+parity           168           a fit constant read for this track had a parity error
+================ ============= =====================================================
 
 An extra-layer hit ID is the slot in bits 8:4, the word within the slot in
 bits 3:2 and the hit within the word in bits 1:0. ``trk_out_tlast`` marks the

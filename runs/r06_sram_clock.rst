@@ -15,15 +15,15 @@ Each candidate was judged on skew, the port-register offset of
 ``scripts/clock_skew.tcl`` and fast-corner hold before repair. The results
 are compared below.
 
-=============================================== ============= ============= ==============================
-Candidate                                       Skew slow/fast Port offset  Fast hold before repair
-=============================================== ============= ============= ==============================
-nearest leaf (r05)                              135.5 / 93.1  77.2 / 57.7   5,773 endpoints, -139.3 ps
-delay buffer ahead of each early clock gate     108.4 / 78.2  63.3 / 50.1   6,601 endpoints, -139.3 ps
-one BUFx12 at each SRAM pin, best-arrival net   136.5 / 101.5 85.5 / 68.1   5,662 endpoints, -83.5 ps
-buffer pair per SRAM, measured delay model      113.7 / 82.3  66.1 / 52.0   5,452 endpoints, -56.3 ps
-tree cluster size 12, diameter 30 um            230.6 / 154.1 83.2 / 68.1   5,743 endpoints, -152.7 ps
-=============================================== ============= ============= ==============================
+============================================= ============== =========== ==========================
+Candidate                                     Skew slow/fast Port offset Fast hold before repair
+============================================= ============== =========== ==========================
+nearest leaf (r05)                            135.5 / 93.1   77.2 / 57.7 5,773 endpoints, -139.3 ps
+delay buffer ahead of each early clock gate   108.4 / 78.2   63.3 / 50.1 6,601 endpoints, -139.3 ps
+one BUFx12 at each SRAM pin, best-arrival net 136.5 / 101.5  85.5 / 68.1 5,662 endpoints, -83.5 ps
+buffer pair per SRAM, measured delay model    113.7 / 82.3   66.1 / 52.0 5,452 endpoints, -56.3 ps
+tree cluster size 12, diameter 30 um          230.6 / 154.1  83.2 / 68.1 5,743 endpoints, -152.7 ps
+============================================= ============== =========== ==========================
 
 Gate compensation was rejected because it was sized at the slow corner,
 where the gated branches are early, but made them late at the fast corner

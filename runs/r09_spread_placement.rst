@@ -1,6 +1,6 @@
-=========================================
+==========================================
 Run r09: spread placement, judged at route
-=========================================
+==========================================
 
 The global placement density was lowered from 0.60 to 0.45 after run r07,
 and the placed database was connected to its supplies (commit d07047d). The

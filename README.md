@@ -125,12 +125,13 @@ and the installed `signoff` command, which is the project's sign-off.
 | `make bench` | lock, design and testbench checks on the RTL |
 | `make mutants` | mutants and coverage |
 | `make synth`, `make floorplan`, `make place` | flow stages; each reruns when the content of its inputs changes |
-| `make cts`, `make grt`, `make route`, `make final` | clock tree, global route, detailed route and fill, final database, GDS and netlist |
+| `make cts`, `make grt`, `make route`, `make eco`, `make final` | clock tree, global route with hold repair, detailed route and fill, repair on the extracted routed database, final database, GDS and netlist |
+| `make signoff` | the whole sign-off run on the final layout, then the project's own checks on it |
 | `make views` | hand-off views: LEF abstract, Liberty for each corner, SPEF, netlist, SDC |
 | `make clocks` | clock insertion and skew at the registers and port registers of the final layout |
 | `make early` | sign-off constraint and tap checks on the placed database |
 | `make check-floorplan` | floorplan and scan targets, and the same check failing on damaged copies |
-| `make vt-share` | SLVT share of the placed cells |
+| `make vt-share` | SLVT share of the placed cells, and the same check failing at a 10% limit |
 | `make four-state`, `make scan-shift` | reset check in four-state simulation, and a shift through every scan chain of the placed netlist, each with its failing copy |
 | `make ci` | all of the above, as CI runs it |
 

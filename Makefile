@@ -77,8 +77,8 @@ $(STAMPS)/place.$(PLACE_DIGEST): $(STAMPS)/floorplan.$(FLOORPLAN_DIGEST)
 BACKEND  = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/backend.mk \
            WORK_HOME=$(WORK) NUM_CORES=8 DONT_USE_CELLS='$(DONT_USE)'
 
-CTS_INPUTS   = flow/backend.mk flow/cts_prepare.tcl flow/cts_repair.tcl flow/grt_layers.tcl \
-               flow/grt_repair.tcl flow/timing_summary.tcl
+CTS_INPUTS   = flow/backend.mk flow/cts_prepare.tcl flow/cts_repair.tcl flow/port_registers.tcl \
+               flow/grt_layers.tcl flow/grt_repair.tcl flow/timing_summary.tcl
 ECO_INPUTS   = flow/eco.tcl
 FINAL_INPUTS = flow/final_timing.tcl
 VIEWS_INPUTS = flow/views.tcl

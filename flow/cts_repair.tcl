@@ -218,32 +218,8 @@ insert_pairs sram $sram_feeds
 set port_limit      30e-12
 set port_pair_delay 41e-12
 
-set clock_ports {}
-foreach clock [all_clocks] {
-  foreach source [get_property $clock sources] {
-    lappend clock_ports [get_full_name $source]
-  }
-}
-set data_inputs {}
-foreach port [all_inputs] {
-  if {[get_full_name $port] ni $clock_ports} {
-    lappend data_inputs $port
-  }
-}
-
-set port_registers [dict create]
-foreach end [find_timing_paths -from $data_inputs -path_delay max -group_path_count 1000000 \
-               -endpoint_path_count 1 -unique_paths_to_endpoint] {
-  if {[get_property $end startpoint_clock] eq ""} continue
-  dict set port_registers [get_full_name [[get_property $end endpoint] instance]] 1
-}
-foreach end [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 1000000 \
-               -endpoint_path_count 1 -unique_paths_to_endpoint] {
-  if {[get_property $end endpoint_clock] eq ""} continue
-  set start [get_property $end startpoint]
-  if {[$start is_top_level_port]} continue
-  dict set port_registers [get_full_name [$start instance]] 1
-}
+source [file join [file dirname [info script]] port_registers.tcl]
+set port_registers [port_registers]
 
 estimate_parasitics -placement
 set port_feeds {}

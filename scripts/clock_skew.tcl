@@ -55,35 +55,8 @@ set_propagated_clock [all_clocks]
 # Registers on port paths
 # ------------------------------------------------------------------------------
 
-# Instances that start or end a constrained path to or from a port. Paths
-# without a clock at the port (asynchronous resets) are left out.
-set clock_ports {}
-foreach clock [all_clocks] {
-  foreach source [get_property $clock sources] {
-    lappend clock_ports [get_full_name $source]
-  }
-}
-set inputs {}
-foreach port [all_inputs] {
-  if {[get_full_name $port] ni $clock_ports} {
-    lappend inputs $port
-  }
-}
-
-set port_registers [dict create]
-foreach end [find_timing_paths -from $inputs -path_delay max -group_path_count 1000000 \
-               -endpoint_path_count 1 -unique_paths_to_endpoint] {
-  if {[get_property $end startpoint_clock] eq ""} continue
-  set pin [get_property $end endpoint]
-  dict set port_registers [get_full_name [$pin instance]] 1
-}
-foreach end [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 1000000 \
-               -endpoint_path_count 1 -unique_paths_to_endpoint] {
-  if {[get_property $end endpoint_clock] eq ""} continue
-  set pin [get_property $end startpoint]
-  if {[$pin is_top_level_port]} continue
-  dict set port_registers [get_full_name [$pin instance]] 1
-}
+source flow/port_registers.tcl
+set port_registers [port_registers]
 
 # ------------------------------------------------------------------------------
 # Arrivals by clock and corner

@@ -33,7 +33,8 @@ given in its commit.
 
 The table gives every target against its measured result, with the commit
 and run that produced it. CI (`.ci/run`) passed at commit d07047d in 34
-minutes, over its aim of 20, of which synthesis takes about 10.
+minutes, over its aim of 20, of which synthesis takes about 10, and again at
+commit 81a9d6a (a clean clone, 35 minutes).
 
 | Target | Limit | Measured | Commit, run | State |
 |---|---|---|---|---|

@@ -77,7 +77,7 @@ $(STAMPS)/place.$(PLACE_DIGEST): $(STAMPS)/floorplan.$(FLOORPLAN_DIGEST)
 BACKEND  = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/backend.mk \
            WORK_HOME=$(WORK) NUM_CORES=8 DONT_USE_CELLS='$(DONT_USE)'
 
-CTS_INPUTS   = flow/backend.mk flow/cts_prepare.tcl flow/cts_repair.tcl flow/port_registers.tcl \
+CTS_INPUTS   = flow/backend.mk flow/cts_prepare.tcl flow/cts_repair.tcl flow/port_registers.tcl flow/clock_sinks.tcl \
                flow/grt_layers.tcl flow/grt_repair.tcl flow/timing_summary.tcl
 ECO_INPUTS   = flow/eco.tcl
 FINAL_INPUTS = flow/final_timing.tcl
@@ -185,7 +185,7 @@ early: place
 # must fail
 check-floorplan: place
 	DATABASE=$(VIEWS)/placed.odb $(OPENROAD) scripts/check_floorplan.tcl
-	for damage in orientation pin chain hierarchy supply macro; do \
+	for damage in orientation pin chain hierarchy supply macro portbuffer; do \
 	    if DATABASE=$(VIEWS)/placed.odb BREAK=$$damage $(OPENROAD) scripts/check_floorplan.tcl \
 	        > $(BUILD)/check_floorplan_$$damage.log 2>&1; then \
 	        echo "check_floorplan passed a database with a damaged $$damage"; exit 1; \

@@ -612,6 +612,11 @@ At 16 lanes the fit comes to about 32,800 cells. The 12,292 flip-flops are
 the largest single share, led by the loader's 1,280 slot counts, the
 duplicate entries and the record registers between units.
 
+The sign-off size check holds the cell count to a ceiling of 104,000, twice
+the planned 52,000, read with the check's own ratio. The project sets that
+ratio to 0.75 (``size_ratio`` in the sign-off configuration), so the count
+must stay under 78,000 cells, 1.5 times the plan.
+
 11. ECO
 =======
 

@@ -167,9 +167,12 @@ dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
 # 130 ps. Each SRAM is driven instead by a pair of buffers, one beside the
 # tree net that feeds it and one beside its clock pin. The feeding net is the
 # one whose arrival, plus the pair's estimated delay, comes nearest to a point
-# 20 ps ahead of the registers that launch into the SRAM. Its inputs have
-# about 700 ps of setup slack, and an early clock helps its read paths.
-set sram_lead       20e-12
+# 50 ps ahead of the registers that launch into the SRAM. Its inputs have
+# about 700 ps of setup slack, and an early clock helps its read paths. With
+# a lead of 20 ps, the fit SRAMs' write enables missed their 50 ps hold by
+# 24.3 ps at the fast corner once extracted (run r10), after passing at
+# global route.
+set sram_lead       50e-12
 set sram_pair_delay 55e-12
 
 set block [ord::get_db_block]
@@ -203,6 +206,16 @@ foreach entry $::sram_clocks {
   puts "SRAM clock: $name fed from [$best getName], $report"
 }
 insert_pairs sram $sram_feeds
+
+# ------------------------------------------------------------------------------
+# Registers on trunk nets
+# ------------------------------------------------------------------------------
+
+# A register left on a net that also drives tree buffers takes the slew of a
+# trunk wire: two flops in run r10 had 180 ps of clock slew at the typical
+# corner, against 60. Each moves to the nearest leaf of its own branch.
+source [file join [file dirname [info script]] clock_sinks.tcl]
+puts "Registers moved off trunk nets: [clock_sinks::move_to_leaves]"
 
 # ------------------------------------------------------------------------------
 # Port registers

@@ -1,10 +1,6 @@
 # ==============================================================================
-# eco.tcl: timing repair on the routed database, on extracted parasitics
+# eco.tcl: incremental repair of the routed database
 # ==============================================================================
-
-# Reads the routed and filled database, extracts it, repairs setup and hold
-# at both corners, and routes the changed nets again. The result replaces
-# 5_route.odb, which the final stage reads. Run from the ORFS 'run' target.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_route.sdc
@@ -24,20 +20,46 @@ proc read_extracted {name} {
   }
 }
 
+proc worst_slack {side} {
+  set worst 0.0
+  foreach corner $::env(CORNERS) {
+    set worst [expr {min($worst, [sta::worst_slack_scene [sta::find_scene $corner] $side])}]
+  }
+  return $worst
+}
+
+# Master, place and orientation of each instance
+proc instance_state {} {
+  set state [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isFiller]} continue
+    dict set state [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  }
+  return $state
+}
+
+# Pins of each signal net
+proc net_state {} {
+  set state [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
+    set pins [lmap iterm [$net getITerms] {
+      string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]
+    }]
+    dict set state [$net getName] [lsort $pins]
+  }
+  return $state
+}
+
 define_process_corner -ext_model_index 0 X
 read_extracted 5_4_eco_before
 puts "ECO: timing of the routed database"
 source $summary
 
-# A routed database that meets setup and hold at both corners is passed on
-# unchanged, because any edit costs another detailed route of the block.
-set worst 0.0
-foreach corner $::env(CORNERS) {
-  foreach side {max min} {
-    set worst [expr {min($worst, [sta::worst_slack_scene [sta::find_scene $corner] $side])}]
-  }
-}
-if {$worst >= 0.0} {
+# A routed database that meets setup and hold at both corners, with no
+# capacitance or slew violation, is passed on unchanged.
+set electrical [expr {[sta::max_capacitance_violation_count] + [sta::max_slew_violation_count]}]
+if {[worst_slack max] >= 0.0 && [worst_slack min] >= 0.0 && $electrical == 0} {
   orfs_write_db $::env(RESULTS_DIR)/5_route.odb
   puts "ECO: nothing to repair"
   puts "ECO complete"
@@ -48,42 +70,67 @@ if {$worst >= 0.0} {
 # Repair
 # ------------------------------------------------------------------------------
 
-# Every instance's master and place, to find what the repair changes
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-}
+set instances_before [instance_state]
+set nets_before      [net_state]
 
 remove_fillers
 global_route -start_incremental
-repair_timing -setup_margin 0 -hold_margin $::env(HOLD_SLACK_MARGIN) \
-  -max_buffer_percent 5 -verbose
+
+if {$electrical} {
+  repair_design -verbose
+}
+if {[worst_slack max] < 0.0} {
+  repair_timing -setup -setup_margin 0 -max_buffer_percent 2 -verbose
+}
+if {[worst_slack min] < 0.0} {
+  repair_timing -hold -setup_margin 0 -hold_margin $::env(HOLD_SLACK_MARGIN) \
+    -max_buffer_percent 2 -verbose
+}
+
+# Unchanged cells are locked while the new and resized ones are legalized,
+# so that their wires stay valid. A placer free to move every cell left
+# most wires of run r10 stale, and the router then met 648,140 violations.
+set changed [dict create]
+set locked  {}
+dict for {name now} [instance_state] {
+  if {[dict exists $instances_before $name] && [dict get $instances_before $name] eq $now} {
+    set inst [$block findInst $name]
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  } else {
+    dict set changed $name 1
+  }
+}
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 
-# Given the routed database with only the changed nets' wires removed, the
-# router of run r10 assigned tracks to every guide again, as in a full
-# route, and counted 648,140 violations at 40% of its first iteration. Every
-# signal wire is therefore removed, and all nets are routed from the guides.
-set changed 0
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isFiller]} continue
-  set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-  set name [$inst getName]
-  if {![dict exists $before $name] || [dict get $before $name] ne $now} {
-    incr changed
+# Wires are removed on each net whose pins changed or belong to a new,
+# resized or moved cell. Nets that the repair removed have no wire left.
+set rewire [dict create]
+dict for {name pins} [net_state] {
+  if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne $pins} {
+    dict set rewire $name 1
+    continue
+  }
+  foreach pin $pins {
+    if {[dict exists $changed [file dirname $pin]]} {
+      dict set rewire $name 1
+      break
+    }
   }
 }
-set rewired 0
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
-  set wire [$net getWire]
+dict for {name flag} $rewire {
+  set wire [[$block findNet $name] getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
-    incr rewired
   }
 }
-puts "ECO: $changed instances new, moved or resized; wires of $rewired nets removed"
+puts "ECO: [dict size $changed] instances new, moved or resized; [dict size $rewire] nets to route again"
 
 global_route -end_incremental \
   -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
@@ -105,6 +152,8 @@ check_placement -verbose
 read_extracted 5_4_eco_after
 puts "ECO: timing after repair and routing"
 source $summary
+puts "ECO: capacitance violations [sta::max_capacitance_violation_count],\
+ slew violations [sta::max_slew_violation_count]"
 
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb
 puts "ECO complete"

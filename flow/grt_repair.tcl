@@ -4,12 +4,14 @@
 
 # Sourced after global routing. Run r09 met hold at both corners on placement
 # parasitics after the tree, and read -9.3 ps at the fast corner here, on
-# about fifty endpoints. Only hold is repaired: setup stood at +10.2 ps, and
-# the full incremental repair spent over ten minutes on the scan enable.
+# about fifty endpoints. Capacitance, slew and hold are repaired: setup stood
+# at +10.2 ps, and the full incremental repair spent over ten minutes on the
+# scan enable. The hold margin is set and explained in flow/backend.mk.
 source [file join [file dirname [info script]] timing_summary.tcl]
 
 global_route -start_incremental
-repair_timing -hold -setup_margin 0 -hold_margin $::env(HOLD_SLACK_MARGIN) \
+repair_design -cap_margin $::env(CAP_MARGIN) -slew_margin $::env(SLEW_MARGIN) -verbose
+repair_timing -hold -setup_margin 0 -hold_margin $::env(GRT_HOLD_SLACK_MARGIN) \
   -max_buffer_percent 5 -verbose
 detailed_placement
 check_placement -verbose

@@ -140,8 +140,28 @@ foreach entry $chains {
     lset members $other $tail
   }
 
-  # Chain input, links and output buffer
-  set previous [[$block findBTerm "scan_in\[$index\]"] getNet]
+  # Chain input, links and output buffer. The ports were buffered before
+  # global placement, while the scan inputs had no loads, so a scan input
+  # gets its buffer here (run r10 had two without one, and their first
+  # flops missed hold by 24 ps). A buffer already on the port is used.
+  set in_port  [$block findBTerm "scan_in\[$index\]"]
+  set in_net   [$in_port getNet]
+  set previous ""
+  foreach iterm [$in_net getITerms] {
+    set inst [$iterm getInst]
+    if {[string match BUF* [[$inst getMaster] getName]] && ![$iterm isOutputSignal]} {
+      set previous [[$inst findITerm Y] getNet]
+    }
+  }
+  if {$previous eq ""} {
+    set in_buffer [odb::dbInst_create $block $buffer "scan_in_buffer_$index"]
+    set previous  [odb::dbNet_create $block "scan_in_buffered_$index"]
+    [$in_buffer findITerm A] connect $in_net
+    [$in_buffer findITerm Y] connect $previous
+    set pin_box [[lindex [$in_port getBPins] 0] getBBox]
+    $in_buffer setLocation [$pin_box xMin] [$pin_box yMin]
+    $in_buffer setPlacementStatus PLACED
+  }
   foreach flop $members {
     set scan_input [$flop findITerm SI]
     $scan_input disconnect

@@ -6,7 +6,7 @@
 #   env DATABASE  placed database (required)
 #   env CONFIG    flow settings (default flow/config.mk)
 #   env BREAK     optional damage for the self-test: orientation, pin, chain,
-#                 hierarchy, supply, macro
+#                 hierarchy, supply, macro, portbuffer
 
 set database $::env(DATABASE)
 set config   [expr {[info exists ::env(CONFIG)] ? $::env(CONFIG) : "flow/config.mk"}]
@@ -67,6 +67,20 @@ switch $damage {
       if {[string match BUF* [[$inst getMaster] getName]]} {
         [$inst findITerm VDD] disconnect
         break
+      }
+    }
+  }
+  portbuffer {
+    # The first scan input's buffer is bypassed: its loads move to the port
+    set in_net [[$block findBTerm "scan_in\[0\]"] getNet]
+    foreach iterm [$in_net getITerms] {
+      set inst [$iterm getInst]
+      if {![string match BUF* [[$inst getMaster] getName]]} continue
+      foreach load [[[$inst findITerm Y] getNet] getITerms] {
+        if {![$load isOutputSignal]} {
+          $load disconnect
+          $load connect $in_net
+        }
       }
     }
   }
@@ -440,6 +454,45 @@ foreach length [lrange $lengths 0 15] {
   if {abs($length - $mean) > 0.1 * $mean} {
     fail [format "core chain of %d flops is more than 10%% from the mean %.1f" $length $mean]
   }
+}
+
+# ------------------------------------------------------------------------------
+# Port buffers
+# ------------------------------------------------------------------------------
+
+# Every signal port but the two clocks meets one buffer: an input feeds a
+# single buffer and an output is driven by one. Scan ports are included,
+# since their chains are stitched after the stock port buffering.
+set unbuffered {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] ne "SIGNAL"} continue
+  set name [$bterm getName]
+  if {$name in {clk pclk}} continue
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    lappend unbuffered $name
+    continue
+  }
+  set loads   {}
+  set drivers {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lappend drivers [[$iterm getInst] getMaster]
+    } else {
+      lappend loads [[$iterm getInst] getMaster]
+    }
+  }
+  if {[$bterm getIoType] eq "INPUT"} {
+    set cells $loads
+  } else {
+    set cells $drivers
+  }
+  if {[llength $cells] != 1 || ![string match BUF* [[lindex $cells 0] getName]]} {
+    lappend unbuffered $name
+  }
+}
+if {[llength $unbuffered]} {
+  fail "[llength $unbuffered] ports have no port buffer, first [lrange $unbuffered 0 4]"
 }
 
 # ------------------------------------------------------------------------------

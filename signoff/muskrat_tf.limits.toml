@@ -69,7 +69,13 @@ top_supply_layer = "M7"
 macro_mw.fakeram7_2048x39 = 3.0
 macro_mw.fakeram_256x64 = 1.5
 
-# Sustained rate: one track per 17 cycles with 16 fit lanes
+# Sustained rate: one track per 34 cycles with the 8 fit lanes chosen at the
+# first synthesis (the specification accepts 8 to 16 lanes, 34 to 17 cycles)
 [[goal]]
 figure = "bench_cycles_per_track"
-max = 17.0
+max = 34.0
+
+# Outline fixed at RTL freeze: 291.33 um square die, 56% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 84874.0

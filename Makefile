@@ -29,9 +29,13 @@ PLACE_INPUTS     = flow/place.mk flow/scan_stitch.tcl flow/place_connect.tcl
 
 digest = $(firstword $(shell (echo '$(1) $(DONT_USE)'; cat $(2)) | sha256sum))
 
+# From the floorplan on, the inputs are Tcl, SDC and make files, whose
+# comment lines change no result and are left out of the digest.
+digest_code = $(firstword $(shell (echo '$(1) $(DONT_USE)'; grep -hv '^[[:space:]]*\#' $(2)) | sha256sum))
+
 SYNTH_DIGEST     := $(call digest,$(SYNTH_INPUTS),$(SYNTH_INPUTS))
-FLOORPLAN_DIGEST := $(call digest,$(SYNTH_DIGEST),$(FLOORPLAN_INPUTS))
-PLACE_DIGEST     := $(call digest,$(FLOORPLAN_DIGEST),$(PLACE_INPUTS))
+FLOORPLAN_DIGEST := $(call digest_code,$(SYNTH_DIGEST),$(FLOORPLAN_INPUTS))
+PLACE_DIGEST     := $(call digest_code,$(FLOORPLAN_DIGEST),$(PLACE_INPUTS))
 
 # ------------------------------------------------------------------------------
 # Stages
@@ -78,15 +82,15 @@ BACKEND  = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=f
            WORK_HOME=$(WORK) NUM_CORES=8 DONT_USE_CELLS='$(DONT_USE)'
 
 CTS_INPUTS   = flow/backend.mk flow/cts_prepare.tcl flow/cts_repair.tcl flow/port_registers.tcl flow/clock_sinks.tcl \
-               flow/grt_layers.tcl flow/grt_repair.tcl flow/timing_summary.tcl
+               flow/grt_layers.tcl flow/grt_repair.tcl flow/timing_summary.tcl flow/correlation.tcl
 ECO_INPUTS   = flow/eco.tcl
 FINAL_INPUTS = flow/final_timing.tcl
 VIEWS_INPUTS = flow/views.tcl
 
-CTS_DIGEST   := $(call digest,$(PLACE_DIGEST),$(CTS_INPUTS))
-ECO_DIGEST   := $(call digest,$(CTS_DIGEST),$(ECO_INPUTS))
-FINAL_DIGEST := $(call digest,$(ECO_DIGEST),$(FINAL_INPUTS))
-VIEWS_DIGEST := $(call digest,$(FINAL_DIGEST),$(VIEWS_INPUTS))
+CTS_DIGEST   := $(call digest_code,$(PLACE_DIGEST),$(CTS_INPUTS))
+ECO_DIGEST   := $(call digest_code,$(CTS_DIGEST),$(ECO_INPUTS))
+FINAL_DIGEST := $(call digest_code,$(ECO_DIGEST),$(FINAL_INPUTS))
+VIEWS_DIGEST := $(call digest_code,$(FINAL_DIGEST),$(VIEWS_INPUTS))
 
 .PHONY: cts grt route eco final views clocks
 

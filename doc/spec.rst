@@ -419,7 +419,10 @@ the starting utilization of 0.56. The outline is fixed at RTL freeze from the
 measured cell area. The table gives the derivation with the planned cell
 area and with the cell area measured on the floorplan of run r03, whose
 starting utilization is 55.6%. The core was sized from an estimate of
-10,156 um2 made from the synthesized netlist before scan replacement.
+10,156 um2, taken from the LEF sizes of the synthesized 8-lane netlist with
+every ``DFFHQN`` counted as its ``SDFH`` scan twin. The placed database at
+RTL freeze holds 9,863 um2 of cells, which the floorplan check reads as a
+starting utilization of 55.66%.
 
 ============================================================== =============
 Item                                                           Value

@@ -56,6 +56,11 @@ read_extracted 5_4_eco_before
 puts "ECO: timing of the routed database"
 source $summary
 
+# The endpoints that global route reported, now extracted
+source [file join [file dirname [info script]] correlation.tcl]
+correlation_write $::env(REPORTS_DIR)/5_4_correlation.txt "extracted" \
+  [correlation_read $::env(REPORTS_DIR)/5_1_correlation.txt]
+
 # A routed database that meets setup and hold at both corners, with no
 # capacitance or slew violation, is passed on unchanged.
 set electrical [expr {[sta::max_capacitance_violation_count] + [sta::max_slew_violation_count]}]

@@ -20,3 +20,7 @@ global_route -end_incremental \
 
 estimate_parasitics -global_routing
 source [file join [file dirname [info script]] timing_summary.tcl]
+
+# Endpoints for the correlation with extracted slack (ECO stage)
+source [file join [file dirname [info script]] correlation.tcl]
+correlation_write $::env(REPORTS_DIR)/5_1_correlation.txt "global route" [correlation_pick]

@@ -185,4 +185,21 @@ foreach entry $chains {
   incr index
 }
 
+# scan_en is held by case analysis while the ports are buffered, so it is
+# skipped there. It gets its buffer here, and the repair after the tree
+# buffers its fanout.
+set enable_port [$block findBTerm scan_en]
+set enable_net  [$enable_port getNet]
+set enable_buffer [odb::dbInst_create $block $buffer scan_en_buffer]
+set enable_loads  [odb::dbNet_create $block scan_en_buffered]
+foreach iterm [$enable_net getITerms] {
+  $iterm disconnect
+  $iterm connect $enable_loads
+}
+[$enable_buffer findITerm A] connect $enable_net
+[$enable_buffer findITerm Y] connect $enable_loads
+set pin_box [[lindex [$enable_port getBPins] 0] getBBox]
+$enable_buffer setLocation [$pin_box xMin] [$pin_box yMin]
+$enable_buffer setPlacementStatus PLACED
+
 global_connect

@@ -461,8 +461,9 @@ foreach length [lrange $lengths 0 15] {
 # ------------------------------------------------------------------------------
 
 # Every signal port but the two clocks meets one buffer: an input feeds a
-# single buffer and an output is driven by one. Scan ports are included,
-# since their chains are stitched after the stock port buffering.
+# single buffer and an output is driven by one, or by a tie cell where it is
+# constant. Scan ports are included, since their chains are stitched after
+# the stock port buffering.
 set unbuffered {}
 foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] ne "SIGNAL"} continue
@@ -487,7 +488,12 @@ foreach bterm [$block getBTerms] {
   } else {
     set cells $drivers
   }
-  if {[llength $cells] != 1 || ![string match BUF* [[lindex $cells 0] getName]]} {
+  set master   [expr {[llength $cells] == 1 ? [[lindex $cells 0] getName] : ""}]
+  set buffered [string match BUF* $master]
+  if {[$bterm getIoType] eq "OUTPUT" && [string match TIE* $master]} {
+    set buffered 1
+  }
+  if {!$buffered} {
     lappend unbuffered $name
   }
 }

@@ -24,10 +24,13 @@ misses of routing stand. Later commits cut the hold buffers by more than
 half (run r11) and fix the port-register clock offset at the tree; they
 have not yet been routed.
 
-The RTL is frozen at commit f4f8fb1, the last change to `rtl/`. At freeze
-the standard-cell area after scan replacement is 9,861 um2 and the macro
-area 36,678.74 um2, so the core at the specification's starting
-utilization of 56% is a square of 289.17 um (55.66% measured). From here on
+The RTL is frozen at commit f4f8fb1, the last change to `rtl/`. The core
+was sized from 10,156 um2 of cells, estimated from the synthesized 8-lane
+netlist with every flop counted as its scan twin, and 36,678.74 um2 of
+macros, which at the specification's starting utilization of 56% is a
+square of 289.17 um on a die of 291.33 um. The placed database at freeze
+holds 9,863 um2 of cells, a starting utilization of 55.66% (floorplan
+check). From here on
 an RTL change needs a reason from a report, a review row or a failing test,
 given in its commit.
 

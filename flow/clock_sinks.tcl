@@ -7,9 +7,10 @@
 # fails on any. Reads the database only.
 #
 # A clock net is a trunk net when it is a clock port's net or when it drives
-# a buffer or an inverter of the tree. The buffer pairs that feed the SRAMs
-# and the port registers (clkbuf_sram_feed_*, clkbuf_port_feed_*) hang on
-# whatever net suits their arrival, a leaf too, and do not make a trunk. A
+# a buffer or an inverter of the tree that drives a pin. The buffer pairs
+# that feed the SRAMs and the port registers (clkbuf_sram_feed_*,
+# clkbuf_port_feed_*) hang on whatever net suits their arrival, a leaf too,
+# and do not make a trunk. A
 # register on a trunk net sees the slew of a wire that was sized for other
 # buffers: in run r10 two flops behind a long-wire buffer had 180 ps of clock
 # slew at the typical corner, against the limit of 60 ps.
@@ -17,11 +18,22 @@
 namespace eval clock_sinks {
   variable clock_ports {clk pclk}
 
+  # A buffer or inverter that drives a pin. The tree builder's dummy loads
+  # on the leaves drive nothing.
   proc is_tree_cell {inst} {
     if {[string match clkbuf_*_feed_* [$inst getName]]} {
       return 0
     }
-    return [regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]
+    if {![regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]} {
+      return 0
+    }
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+      if {[llength [[$iterm getNet] getITerms]] > 1 || [llength [[$iterm getNet] getBTerms]]} {
+        return 1
+      }
+    }
+    return 0
   }
 
   proc is_gate {inst} {

@@ -157,10 +157,21 @@ $(STAMPS)/views.$(VIEWS_DIGEST): $(STAMPS)/final.$(FINAL_DIGEST)
 	cp $(RESULTS)/6_final.v $(VIEWS)/views/muskrat_tf.v
 	touch $@
 
-# Clock insertion and skew of the final layout, against the port bound
+# Clock insertion and skew of the final layout, against the port bound, and
+# sinks on trunk nets. The second run moves one register onto a trunk net
+# and must fail. The ORFS 'run' target does not pass the exit status, so the
+# verdicts are read from the logs.
+LOGS = $(WORK)/logs/asap7/muskrat_tf/base
+
 clocks: $(STAMPS)/final.$(FINAL_DIGEST)
-	$(BACKEND) run RUN_SCRIPT=scripts/clock_skew.tcl RUN_LOG_NAME_STEM=7_clock_skew \
+	rm -f $(LOGS)/7_clock_skew.log $(LOGS)/7_clock_skew_bad.log
+	-$(BACKEND) run RUN_SCRIPT=scripts/clock_skew.tcl RUN_LOG_NAME_STEM=7_clock_skew \
 	  DATABASE=$(abspath $(VIEWS))/final.odb
+	-$(BACKEND) run RUN_SCRIPT=scripts/clock_skew.tcl RUN_LOG_NAME_STEM=7_clock_skew_bad \
+	  DATABASE=$(abspath $(VIEWS))/final.odb BREAK=trunk > /dev/null 2>&1
+	grep -q "^trunk sink:" $(LOGS)/7_clock_skew_bad.log
+	grep -q "^CLOCK REPORT FAIL" $(LOGS)/7_clock_skew_bad.log
+	grep -q "^CLOCK REPORT PASS" $(LOGS)/7_clock_skew.log
 
 clean:
 	rm -rf $(WORK) $(STAMPS) $(VIEWS)

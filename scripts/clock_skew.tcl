@@ -6,9 +6,12 @@
 #   make -f $FLOW_HOME/Makefile DESIGN_CONFIG=flow/config.mk run RUN_SCRIPT=scripts/clock_skew.tcl
 #   env DATABASE  database after the tree, placed or routed (required)
 #   env SDC       constraints (default constraints/func.sdc)
+#   env BREAK     optional damage for the self-test: trunk (one register
+#                 moved onto the net above its leaf)
 #
 # Fails where a port register's clock arrival is further from its clock's
-# mean than 5% of the period or 30 ps, whichever is larger, at any corner.
+# mean than 5% of the period or 30 ps, whichever is larger, at any corner,
+# and where a register or macro clock pin hangs on a trunk net.
 
 set database $::env(DATABASE)
 set sdc      [expr {[info exists ::env(SDC)] ? $::env(SDC) : "constraints/func.sdc"}]
@@ -45,6 +48,32 @@ if {$routed} {
   source $::env(PLATFORM_DIR)/setRC.tcl
   set_wire_rc -clock -layer M5
   estimate_parasitics -placement
+}
+
+# ------------------------------------------------------------------------------
+# Self-test damage
+# ------------------------------------------------------------------------------
+
+source flow/clock_sinks.tcl
+if {[info exists ::env(BREAK)] && $::env(BREAK) ne ""} {
+  if {$::env(BREAK) ne "trunk"} {
+    error "clock_skew: unknown damage '$::env(BREAK)'"
+  }
+  set done 0
+  foreach net [clock_sinks::nets] {
+    if {$done || [clock_sinks::is_trunk $net]} continue
+    set driver [clock_sinks::driver $net]
+    if {$driver eq "" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} continue
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal] && [clock_sinks::is_sink $iterm]} {
+        $iterm disconnect
+        $iterm connect [[[$driver getInst] findITerm A] getNet]
+        puts "damage: [[$iterm getInst] getName] moved onto a trunk net"
+        set done 1
+        break
+      }
+    }
+  }
 }
 
 set ::clock_tree_built 1
@@ -101,7 +130,21 @@ dict for {clock pins} $arrivals {
   }
 }
 
-if {$failures} {
-  puts "clock_skew: $failures clock and corner pairs out of bound"
+# ------------------------------------------------------------------------------
+# Sinks on trunk nets
+# ------------------------------------------------------------------------------
+
+set trunk_sinks [clock_sinks::on_trunks]
+foreach entry $trunk_sinks {
+  lassign $entry iterm net
+  puts "trunk sink: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [$net getName]"
+}
+puts "clock pins on trunk nets: [llength $trunk_sinks]"
+
+if {$failures || [llength $trunk_sinks]} {
+  puts "clock_skew: $failures clock and corner pairs out of bound,\
+ [llength $trunk_sinks] clock pins on trunk nets"
+  puts "CLOCK REPORT FAIL"
   exit 1
 }
+puts "CLOCK REPORT PASS"

@@ -91,9 +91,6 @@ builds: the ECO stage now routes every net again when it repairs anything.
   are not exercised there.
 - The workload's cycles per track is an average over the steady state, not
   a check of every 17-cycle window.
-- The four-state Icarus run relies on the testbench driving inputs away
-  from the clock edge, because the zero-delay latch model of the clock gate
-  races an enable that changes on the edge.
 - The hand-off views (`make views`) have not been built from a routed
   database.
 - CI takes about 34 minutes against an aim of 20.
@@ -133,7 +130,7 @@ and the installed `signoff` command, which is the project's sign-off.
 | `make early` | sign-off constraint and tap checks on the placed database |
 | `make check-floorplan` | floorplan and scan targets, and the same check failing on damaged copies |
 | `make vt-share` | SLVT share of the placed cells, and the same check failing at a 10% limit |
-| `make four-state`, `make scan-shift` | reset check in four-state simulation, and a shift through every scan chain of the placed netlist, each with its failing copy |
+| `make four-state`, `make scan-shift` | clock gate model and reset check in four-state simulation, and a shift through every scan chain of the placed netlist, each with its failing copy |
 | `make ci` | all of the above, as CI runs it |
 
 The test command is `.ci/run`, which runs `make ci`.

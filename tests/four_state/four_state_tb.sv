@@ -216,16 +216,19 @@ module four_state_tb;
                      output logic [31:0] read_data, output logic error);
     int waited = 0;
     @(negedge pclk);
-    apb_psel   = 1'b1;
-    apb_pwrite = write;
-    apb_paddr  = address;
-    apb_pwdata = write ? data : 'x;
+    apb_psel    = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite  = write;
+    apb_paddr   = address;
+    apb_pwdata  = write ? data : 'x;
     @(negedge pclk);
     apb_penable = 1'b1;
-    do begin
-      @(posedge pclk);
+    forever begin
+      #0.1;
+      if (apb_pready === 1'b1 || waited >= 64) break;
       waited++;
-    end while (apb_pready !== 1'b1 && waited < 64);
+      @(negedge pclk);
+    end
     if (apb_pready !== 1'b1) fail($sformatf("APB access to 0x%03h not answered", address));
     read_data = apb_prdata;
     error     = apb_pslverr;
@@ -233,17 +236,21 @@ module four_state_tb;
     idle_apb();
   endtask
 
+  // A beat is set up at a falling edge and ready is read just after it, so
+  // the beat moves at the next rising edge when ready is high.
   task automatic empty_track_event(input logic [4:0] tag);
     int waited = 0;
     @(negedge clk);
-    trk_in_tvalid = 1'b1;
     trk_in_tdata  = {tag, 251'd0};
-    trk_in_tuser  = 1'b1;
     trk_in_tlast  = 1'b1;
-    do begin
-      @(posedge clk);
+    trk_in_tuser  = 1'b1;
+    trk_in_tvalid = 1'b1;
+    #0.05;
+    while (trk_in_tready !== 1'b1 && waited < 1000) begin
+      @(negedge clk);
+      #0.05;
       waited++;
-    end while (trk_in_tready !== 1'b1 && waited < 1000);
+    end
     if (trk_in_tready !== 1'b1) fail("empty track event not taken");
     @(negedge clk);
     idle_tracks();
@@ -252,20 +259,26 @@ module four_state_tb;
   task automatic empty_hit_event(input logic [4:0] tag);
     int waited = 0;
     @(negedge clk);
-    hit_tvalid = 1'b1;
     hit_tdata  = '0;
     hit_tkeep  = 8'h00;
-    hit_tdest  = 2'd0;
     hit_tuser  = {tag, 1'b1, 5'd0};
+    hit_tdest  = 2'd0;
     hit_tlast  = 1'b1;
-    do begin
-      @(posedge clk);
+    hit_tvalid = 1'b1;
+    #0.05;
+    while (hit_tready !== 1'b1 && waited < 1000) begin
+      @(negedge clk);
+      #0.05;
       waited++;
-    end while (hit_tready !== 1'b1 && waited < 1000);
+    end
     if (hit_tready !== 1'b1) fail("empty hit event not taken");
     @(negedge clk);
     idle_hits();
   endtask
+
+  bit ready_on = 0;
+
+  always @(negedge clk) trk_out_tready <= ready_on;
 
   logic [31:0] read_data;
   logic        error;
@@ -320,7 +333,7 @@ module four_state_tb;
     if (trk_out_tuser !== 1'b1 || trk_out_tlast !== 1'b1 || trk_out_tdata[119:115] !== 5'd1)
       fail($sformatf("held beat has tuser %b tlast %b tag %0d", trk_out_tuser, trk_out_tlast,
                      trk_out_tdata[119:115]));
-    trk_out_tready = 1'b1;
+    ready_on = 1;
     clk_cycles(20);
     if (beats != 1) fail($sformatf("%0d output beats for one empty event", beats));
     $display("FOUR-STATE empty event passed, %0d beat", beats);

@@ -158,6 +158,16 @@ clocks: $(STAMPS)/final.$(FINAL_DIGEST)
 	$(BACKEND) run RUN_SCRIPT=scripts/clock_skew.tcl RUN_LOG_NAME_STEM=7_clock_skew \
 	  DATABASE=$(abspath $(VIEWS))/final.odb
 
+# Picture of a placed or routed database: macros, cells by unit and pins
+PYTHON_EXE ?= python3
+DATABASE   ?= $(VIEWS)/routed.odb
+OUT        ?= $(BUILD)/muskrat_tf.png
+
+.PHONY: picture
+
+picture:
+	$(PYTHON_EXE) scripts/layout_picture.py $(DATABASE) $(OUT)
+
 clean:
 	rm -rf $(WORK) $(STAMPS) $(VIEWS)
 

@@ -85,8 +85,10 @@ COLOURS = {
 }
 INK        = 0x202020
 MARGIN_PX  = 12
-LEGEND_PX  = 190
+LEGEND_PX  = 64
 PIN_PX     = 5
+# Width of a character in the viewer's default font
+CHARACTER_PX = 7
 
 
 # The wrapper's instance name, one word a line to fit a narrow macro
@@ -105,12 +107,12 @@ def draw(shapes, picture, size):
     if die.width() <= 0 or die.height() <= 0:
         sys.exit("layout_picture: the database has no die area")
 
-    # Scale in micrometres per pixel, so that the die and the legend fit
-    scale = max(die.width() / (size - LEGEND_PX - 2 * MARGIN_PX), die.height() / (size - 2 * MARGIN_PX))
-    width = int(round(die.width() / scale)) + LEGEND_PX + 2 * MARGIN_PX
-    height = int(round(die.height() / scale)) + 2 * MARGIN_PX
-    frame = db.DBox(die.left - MARGIN_PX * scale, die.bottom - MARGIN_PX * scale,
-                    die.left + (width - MARGIN_PX) * scale, die.bottom + (height - MARGIN_PX) * scale)
+    # Scale in micrometres per pixel, so that the die and the legend below it fit
+    scale = max(die.width() / (size - 2 * MARGIN_PX), die.height() / (size - LEGEND_PX - 2 * MARGIN_PX))
+    width = int(round(die.width() / scale)) + 2 * MARGIN_PX
+    height = int(round(die.height() / scale)) + LEGEND_PX + 2 * MARGIN_PX
+    frame = db.DBox(die.left - MARGIN_PX * scale, die.top - (height - MARGIN_PX) * scale,
+                    die.left + (width - MARGIN_PX) * scale, die.top + MARGIN_PX * scale)
 
     layout = db.Layout()
     layout.dbu = 0.001
@@ -162,18 +164,20 @@ def draw(shapes, picture, size):
             tick = db.DBox(centre.x - half, die.top - reach / 2, centre.x + half, die.top + reach)
         layer("pin").insert(tick)
 
-    # Legend
-    left = die.right + (MARGIN_PX + 16) * scale
-    row = die.top - 8 * scale
+    # Legend, two entries a column, then the die size
     entries = [(unit, unit) for unit in UNITS] + [(OTHER, "other cells"), ("macro", "macro"), ("pin", "pin")]
-    for key, title in entries:
-        swatch = db.DBox(left, row - 5 * scale, left + 10 * scale, row + 5 * scale)
-        layer(key).insert(swatch)
-        text = db.DText(title, left + 16 * scale, row)
-        text.valign = db.VAlign.VAlignCenter
-        layer("label").insert(text)
-        row -= 20 * scale
-    caption = db.DText(f"{shapes['design']}\n{die.width():.1f} x {die.height():.1f} um", left, row - 8 * scale)
+    left = die.left
+    top_row = die.bottom - (PIN_PX + 16) * scale
+    for first in range(0, len(entries), 2):
+        pair = entries[first:first + 2]
+        for number, (key, title) in enumerate(pair):
+            row = top_row - number * 18 * scale
+            layer(key).insert(db.DBox(left, row - 5 * scale, left + 10 * scale, row + 5 * scale))
+            text = db.DText(title, left + 16 * scale, row)
+            text.valign = db.VAlign.VAlignCenter
+            layer("label").insert(text)
+        left += (16 + CHARACTER_PX * max(len(title) for _, title in pair) + 24) * scale
+    caption = db.DText(f"{shapes['design']}\n{die.width():.1f} x {die.height():.1f} um", left, top_row + 6 * scale)
     caption.valign = db.VAlign.VAlignTop
     layer("label").insert(caption)
 

@@ -225,6 +225,8 @@ def main():
         sys.exit("usage: layout_picture.py DATABASE PNG [SIZE]")
     database, picture = sys.argv[1], sys.argv[2]
     size = int(sys.argv[3]) if len(sys.argv) > 3 else 800
+    if size < 300:
+        sys.exit("layout_picture: SIZE must be at least 300 pixels")
     if not os.path.isfile(database):
         sys.exit(f"layout_picture: {database} not found")
     if not database.endswith(".odb"):

@@ -105,7 +105,7 @@ builds: the ECO stage now routes every net again when it repairs anything.
 | `model/` | reference model |
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | ORFS settings, outline, floorplan, pins, power grid, scan scripts |
-| `scripts/` | own checks: floorplan and scan targets, SLVT share |
+| `scripts/` | own checks: floorplan and scan targets, SLVT share; layout picture |
 | `signoff/` | sign-off configuration and the locked limits |
 | `doc/` | specification, port and register interface, design review |
 | `runs/` | run table, run records, layout picture |
@@ -131,6 +131,7 @@ and the installed `signoff` command, which is the project's sign-off.
 | `make check-floorplan` | floorplan and scan targets, and the same check failing on damaged copies |
 | `make vt-share` | SLVT share of the placed cells, and the same check failing at a 10% limit |
 | `make four-state`, `make scan-shift` | clock gate model and reset check in four-state simulation, and a shift through every scan chain of the placed netlist, each with its failing copy |
+| `make picture DATABASE=... OUT=...` | picture of a placed or routed database: macros, cells coloured by unit, pins |
 | `make ci` | all of the above, as CI runs it |
 
 The test command is `.ci/run`, which runs `make ci`.

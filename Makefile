@@ -173,6 +173,16 @@ clocks: $(STAMPS)/final.$(FINAL_DIGEST)
 	grep -q "^CLOCK REPORT FAIL" $(LOGS)/7_clock_skew_bad.log
 	grep -q "^CLOCK REPORT PASS" $(LOGS)/7_clock_skew.log
 
+# Picture of a placed or routed database: macros, cells by unit and pins
+PYTHON_EXE ?= python3
+DATABASE   ?= $(VIEWS)/routed.odb
+OUT        ?= $(BUILD)/muskrat_tf.png
+
+.PHONY: picture
+
+picture:
+	$(PYTHON_EXE) scripts/layout_picture.py $(DATABASE) $(OUT)
+
 clean:
 	rm -rf $(WORK) $(STAMPS) $(VIEWS)
 

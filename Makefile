@@ -257,3 +257,38 @@ signoff: final
 	$(MAKE) -k check-floorplan four-state clocks || status=1; \
 	$(MAKE) -k vt-share scan-shift CHECK_DB=$(VIEWS)/final.odb || status=1; \
 	exit $$status
+
+# ------------------------------------------------------------------------------
+# ECO revision: function
+# ------------------------------------------------------------------------------
+
+# The ECO revision is the frozen RTL with the patch in eco/ applied to a copy,
+# so rtl/ still builds the base. Its sign-off configuration reads the copy from
+# build/eco/rtl, so BUILD must be build or a link to it.
+ECO_DIR        = $(BUILD)/eco
+ECO_PATCH      = eco/skip_marked.patch
+ECO_CONFIG     = signoff/muskrat_tf_eco.toml
+ECO_RTL_DIGEST := $(call digest,eco-rtl,$(ECO_PATCH) $(VERILOG_FILES))
+
+.PHONY: eco-rtl eco-bench eco-mutants
+
+eco-rtl: $(ECO_DIR)/stamps/rtl.$(ECO_RTL_DIGEST)
+
+# A hunk that does not apply exactly stops the build, and no copy is left.
+$(ECO_DIR)/stamps/rtl.$(ECO_RTL_DIGEST):
+	rm -rf $(ECO_DIR)/rtl $(ECO_DIR)/patching $(ECO_DIR)/stamps/rtl.*
+	mkdir -p $(ECO_DIR)/patching $(ECO_DIR)/stamps
+	cp -r rtl $(ECO_DIR)/patching/rtl
+	patch -d $(ECO_DIR)/patching -p1 --forward --batch --fuzz=0 --no-backup-if-mismatch \
+	    --reject-file=- < $(ECO_PATCH)
+	mv $(ECO_DIR)/patching/rtl $(ECO_DIR)/rtl
+	rm -rf $(ECO_DIR)/patching
+	touch $@
+
+eco-bench: eco-rtl
+	test build/eco/rtl -ef $(ECO_DIR)/rtl
+	signoff run $(ECO_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/eco_bench
+
+eco-mutants: eco-rtl
+	test build/eco/rtl -ef $(ECO_DIR)/rtl
+	signoff run $(ECO_CONFIG) --only mutants,coverage -j 4 --out $(BUILD)/signoff/eco_mutants

@@ -49,14 +49,18 @@ def saturate18(value):
 # =============================================================================
 
 class Registers:
+    """skip_marked is CTRL.SKIP_MARKED of the ECO revision, always clear in the base."""
+
     def __init__(self):
         self.window = [0xFFF] * LAYERS
         self.dup_threshold = 6
+        self.skip_marked = False
 
     def copy(self):
         other = Registers()
         other.window = list(self.window)
         other.dup_threshold = self.dup_threshold
+        other.skip_marked = self.skip_marked
         return other
 
 
@@ -329,13 +333,17 @@ def split_track_stream(beats, discard_first=False):
 # Hit search
 # =============================================================================
 
-def search(words, prediction):
-    """Returns (coordinate, hit word, word index, position) of the nearest hit, or None."""
+def search(words, prediction, skip_marked=False):
+    """Returns (distance, coordinate, hit word, word index, position) of the nearest hit, or None.
+
+    With skip_marked, hits with bit 15 set are not chosen but still end the scan."""
     if not words:
         return None
     best = None
     for index, word in enumerate(words):
         for position, hit in enumerate(word):
+            if skip_marked and hit & 0x8000:
+                continue
             coordinate = hit & 0xFFF
             distance = abs(coordinate - prediction)
             if best is None or distance < best[0] or (distance == best[0] and coordinate < best[1]):
@@ -357,7 +365,7 @@ def process_track(track, index, tag, hits, memory, registers):
     hit_ids = [0] * LAYERS
     chosen = [None] * LAYERS
     for layer, (found, slot, prediction) in enumerate(layers):
-        nearest = search(hits.slot_words(layer, slot), prediction) if found else None
+        nearest = search(hits.slot_words(layer, slot), prediction, registers.skip_marked) if found else None
         if nearest is None or nearest[0] > registers.window[layer]:
             missing |= 1 << layer
             continue
@@ -553,6 +561,15 @@ def self_test():
     words = [[300, 310, 320, 460 | 0x8000], [470, 480]]
     best = search(words, 450)
     assert best[1] == 460 and best[3] == 0
+    # the same cases in the ECO revision: the nearest unmarked hit among the words read
+    best = search([[10, 20, 30 | 0x8000, 34 | 0x8000], [60, 70]], 35, skip_marked=True)
+    assert best[1] == 20 and (best[3], best[4]) == (0, 1)
+    best = search([[300, 310, 320, 460 | 0x8000], [470, 480]], 450, skip_marked=True)
+    assert best[1] == 320 and (best[3], best[4]) == (0, 2)
+    # every hit marked leaves nothing to choose, and a marked hit of a later word is passed over
+    assert search([[100 | 0x8000, 200 | 0x8000]], 150, skip_marked=True) is None
+    best = search([[10, 20, 30, 40], [1000 | 0x8000, 1200]], 1000, skip_marked=True)
+    assert best[1] == 1200 and (best[3], best[4]) == (1, 1)
     # stop rule: word 0 ends below the prediction, so word 1 is read and its 455 wins
     assert search([[100, 200, 300, 400], [455, 900]], 450)[1] == 455
     # the last word stops the scan even when all hits are below the prediction

@@ -291,4 +291,4 @@ eco-bench: eco-rtl
 
 eco-mutants: eco-rtl
 	test build/eco/rtl -ef $(ECO_DIR)/rtl
-	signoff run $(ECO_CONFIG) --only mutants,coverage -j 4 --out $(BUILD)/signoff/eco_mutants
+	signoff run $(ECO_CONFIG) --only mutants,coverage -j 3 --out $(BUILD)/signoff/eco_mutants

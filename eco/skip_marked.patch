@@ -42,38 +42,30 @@ diff -ru a/rtl/hit_select.sv b/rtl/hit_select.sv
  
      output logic        done,
      output logic        best_valid,
-@@ -59,6 +60,7 @@
-     logic [12:0] key_next [4];
-     logic [12:0] key      [4];
-     logic [2:0]  row      [4];
+@@ -33,6 +34,7 @@
+     logic [1:0]  read_index;
+     logic        read_first;
+     logic        read_final;
 +    logic [3:0]  marked;
-     logic        key_valid;
-     logic [3:0]  key_hit_valid;
-     logic [1:0]  key_index;
-@@ -72,6 +74,7 @@
-             difference  = {1'b0, read_data[16*k +: 12]} - {1'b0, prediction};
-             distance    = difference[12] ? 12'd0 - difference[11:0] : difference[11:0];
-             key_next[k] = {distance, !difference[12] && difference[11:0] != 12'd0};
-+            marked[k]   = read_data[16*k+15];
-         end
-     end
  
-@@ -82,12 +85,14 @@
-             key_valid <= read_valid;
-     end
- 
-+    // Marked hits leave the choice here, after the read register, so that
-+    // the scan loop and its stop decision never see the marker.
      always_ff @(posedge clk) begin
-         for (int k = 0; k < 4; k++) begin
-             key[k] <= key_next[k];
-             row[k] <= read_data[16*k+12 +: 3];
-         end
--        key_hit_valid <= read_hit_valid;
-+        key_hit_valid <= read_hit_valid & ~(marked & {4{skip_marked}});
-         key_index     <= read_index;
-         key_first     <= read_first;
-         key_final     <= read_final;
+         if (rst)
+@@ -41,10 +43,14 @@
+             read_valid <= word_valid;
+     end
+ 
++    // Marked hits drop out of the choice as the word is registered. The stop
++    // decision reads the bank directly and still counts them.
++    assign marked = {word_data[63], word_data[47], word_data[31], word_data[15]};
++
+     // Data registers load every cycle and the valid bits qualify them.
+     always_ff @(posedge clk) begin
+         read_data      <= word_data;
+-        read_hit_valid <= word_hit_valid;
++        read_hit_valid <= word_hit_valid & ~(marked & {4{skip_marked}});
+         read_index     <= word_index;
+         read_first     <= word_first;
+         read_final     <= word_final;
 diff -ru a/rtl/register_file.sv b/rtl/register_file.sv
 --- a/rtl/register_file.sv
 +++ b/rtl/register_file.sv

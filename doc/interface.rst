@@ -95,7 +95,7 @@ Bits   Meaning
 ====== ======================================================================
 11:0   coordinate within the module, the sort key (phi on the pixel layer)
 14:12  eta row within the module (pixel layer), cluster width (strip layers)
-15     split-cluster marker, ignored by the base revision
+15     split-cluster marker, ignored by the base revision (section 6)
 ====== ======================================================================
 
 The sideband of a hit beat is given below.
@@ -167,7 +167,8 @@ loaded in its predicted slot of the current event. If ``n`` is zero, the
 layer is missing. Otherwise words ``w`` = 0, 1 and so on are read in turn.
 Each word read holds ``min(4, n - 4w)`` hits. After each word the search
 stops if the word's last hit has a coordinate at or above the prediction,
-or if the word is the slot's last word. Hit bit 15 plays no part.
+or if the word is the slot's last word. Hit bit 15 plays no part here, and
+in the base revision it plays no part in the choice below either.
 
 The nearest hit is chosen over every hit of every word read, by the
 distance ``|c - p|`` of its coordinate ``c`` from the prediction ``p``. Of
@@ -322,7 +323,7 @@ The register map is given below. Reset values apply after ``rst_n``.
 ======= ================== ==== ============= =====================================
 Offset  Name               Type Reset         Fields
 ======= ================== ==== ============= =====================================
-0x000   CTRL               RW   0x0           0 RUN, 1 SKIP_MARKED (reserved, reads 0)
+0x000   CTRL               RW   0x0           0 RUN, 1 SKIP_MARKED (section 6)
 0x004   STATUS             RO   0x1           0 IDLE
 0x008   WINDOW0            RW   0xFFF         11:0 pixel phi window
 0x00C   WINDOW1            RW   0xFFF         11:0 strip layer 1 window
@@ -385,7 +386,59 @@ Constant access and ``RUN`` or ``IDLE``       only while ``IDLE`` is set, otherw
                                               with no effect
 Several buffer entries match one track        section 2.4, the track becomes the newest entry
 Bypassing and buffered results of one event   order free within the event, events in order
-``SKIP_MARKED`` written during an event       reserved in the base revision, no effect
+``SKIP_MARKED`` written during an event       no effect in the base revision, section 6.2
+                                              in the ECO revision
 Two hits at the same distance                 the lower coordinate wins
 Output backpressure                           results wait, no result is lost
 ============================================= =================================================
+
+6. ECO revision
+===============
+
+The ECO revision adds one register bit that keeps marked hits out of the
+nearest-hit choice. This section holds every difference from the base
+revision. In the base revision ``CTRL.SKIP_MARKED`` is reserved, reads as 0
+and has no effect. With ``SKIP_MARKED`` clear, the ECO revision behaves as
+the base revision, with the same output on the same cycles.
+
+6.1 Marked hits
+---------------
+
+``CTRL.SKIP_MARKED`` (bit 1) is read and written with ``RUN`` and is 0
+after reset. For an event searched with it set, a hit with bit 15 set is
+never chosen. The words read and the stop rule of section 2.2 are
+unchanged, so a marked hit that is the last hit of a word still stops the
+search. The nearest hit is chosen among the unmarked hits of the words
+read, with the same rules for equal distances. A layer is missing when
+those words hold no unmarked hit, or when the nearest unmarked hit is
+further than the layer's ``WINDOW``, and the track then leaves as in
+sections 2.3 and 2.4. Word and position in the hit ID count marked hits as
+well.
+
+The table below works two slots through with the bit set (m: marked).
+
+========== =================== ========== ========== ==================
+Prediction Word 0              Word 1     Words read Chosen
+========== =================== ========== ========== ==================
+35         10, 20, 30m, 34m    60, 70     0 and 1    20 (word 0, hit 1)
+450        300, 310, 320, 460m 470, 480   0          320 (word 0, hit 2)
+========== =================== ========== ========== ==================
+
+6.2 Changing SKIP_MARKED
+------------------------
+
+The hit search samples ``SKIP_MARKED`` when it takes the first track of an
+event (index 0), and searches every track of that event with the sampled
+value. A write to ``CTRL`` therefore applies to every event whose first
+track is sent after the write has completed. An event whose first track
+was taken by the hit search before the write reached the core keeps the old
+value for all of its tracks, including tracks sent after the write. For any other event in
+flight during the write, the value taken is either one, and the same for
+all of its tracks. In an event of more than 256 tracks the index returns to
+0, and the value is sampled again there.
+
+The value is sampled for each event, at the cost of a second flip-flop,
+for two reasons. A change while a layer is being scanned would mix the two
+rules in one choice, which could keep a marked hit chosen from an earlier
+word. Duplicate removal compares the hit IDs of the tracks of one event,
+so those tracks must all have had their hits chosen by one rule.

@@ -629,7 +629,18 @@ reserves and reads as 0, and masks marked hits out of the running choice in
 each ``hit_select``. The stop decision keeps using the last hit's
 coordinate whatever its marker, so the ECO never enters the scan loop. Its
 result is the nearest unmarked hit among the words that the base scan
-reads. ``SKIP_MARKED`` is sampled at the start of each event.
+reads. ``SKIP_MARKED`` is sampled at the start of each event, and
+*Muskrat-TF port and register interface*, section 6, gives the outcome and
+the reason.
+
+The mask clears the hit-valid bit of each marked hit as a word enters the
+read register of ``hit_select``, one cycle after the bank. The compare, the
+stop decision and the next-address select of the loop are unchanged. The
+marker bits (bits 15, 31, 47 and 63 of each bank's read data) are left
+unconnected by the base netlist, so the ECO connects those 16 macro pins to
+new cells. A mapped estimate of the patched ``hit_select`` gives 4 AOI21
+cells and 4 inverters for the mask of each instance, 32 in all, and the
+``CTRL`` read-back and the event sample add a few more.
 
 The change is about 40 gates in the four ``hit_select`` instances and two
 flops, the ``CTRL`` bit and its copy sampled at each event start. The flops

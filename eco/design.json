@@ -69,7 +69,7 @@
       "+test=duplicates",
       "+test=block_order",
       "+test=malformed",
-      "+test=core_reset",
+      "+test=eco_core_reset",
       "+test=apb_reset",
       "+test=eco_constants",
       "+test=backpressure",

@@ -96,12 +96,32 @@ class BaseRerun(EcoCase):
     follow_ctrl_reads = True
 
 
+class ResetRerun(BaseRerun):
+    """Sets SKIP_MARKED with RUN until the first core reset, which must clear it."""
+
+    def __init__(self, name, rng):
+        super().__init__(name, rng)
+        self.reset_seen = False
+
+    def write(self, address, value):
+        if address == model.REG_CTRL and value & 1 and not self.reset_seen:
+            value |= 2
+        super().write(address, value)
+
+    def core_reset(self):
+        super().core_reset()
+        self.reset_seen = True
+
+
 # =============================================================================
 # Base runs that write CTRL bit 1
 # =============================================================================
 
 def base_reruns():
-    """The base directed and constants runs with their own stimulus, expected by the ECO revision."""
+    """Base runs with their own stimulus, expected by the ECO revision.
+
+    directed and constants write CTRL bit 1. core_reset is run with the bit set
+    until its first reset, after which CTRL must read 0."""
     rng = random.Random(base.SEED)
     sectors = base.Sectors(rng)
     builders = [base.case_workload, base.case_directed, base.case_duplicates, base.case_block_order,
@@ -110,9 +130,10 @@ def base_reruns():
     seeds = {builder: rng.getrandbits(32) for builder in builders}
     cases = []
     saved = base.Case
-    base.Case = BaseRerun
     try:
-        for builder in (base.case_directed, base.case_constants):
+        for builder, case_class in ((base.case_directed, BaseRerun), (base.case_constants, BaseRerun),
+                                    (base.case_core_reset, ResetRerun)):
+            base.Case = case_class
             cases.append(builder(sectors, random.Random(seeds[builder])))
     finally:
         base.Case = saved

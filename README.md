@@ -67,6 +67,14 @@ r10 the final stage was run by hand on the routed database, because the ECO
 stage had been stopped, so that database is not what `make final` now
 builds: the ECO stage now routes every net again when it repairs anything.
 
+The ECO revision (`CTRL.SKIP_MARKED`, specification section 11) exists as
+RTL and tests only. Its RTL is the frozen RTL with the patch in `eco/`, and
+`signoff/muskrat_tf_eco.toml` judges its function with the base's locked
+limits. Lock, design, bench, coverage and mutants pass on it, and its
+workload run reproduces the base's recorded trace. Its layout stage is not
+written yet, so its gate simulation and every netlist and layout check are
+still to run.
+
 ## Open items and known weaknesses
 
 - Hold after routing misses by up to 24 ps: scan inputs without a port
@@ -97,6 +105,17 @@ builds: the ECO stage now routes every net again when it repairs anything.
 - The hand-off views (`make views`) have not been built from a routed
   database.
 - CI takes about 34 minutes against an aim of 20.
+- The ECO runs are not part of `make ci`.
+- The ECO run that writes `SKIP_MARKED` during an event relies on margins:
+  the write waits behind an APB read (about 8 `pclk` cycles), so that the
+  event's first track reaches the hit search first, and the event's later
+  tracks follow 255 cycles apart. These times were not measured. Copies of the
+  RTL that sample the bit for every track, or not at all, were seen to fail
+  it.
+- `signoff/muskrat_tf_eco.toml` repeats the base configuration's ports,
+  modes, macros, crossings and structure entries, because an included file
+  can not change the design description. A change to one must be made in
+  both.
 
 ## Layout of the repository
 
@@ -104,12 +123,13 @@ builds: the ECO stage now routes every net again when it repairs anything.
 |---|---|
 | `rtl/` | RTL, one module per file |
 | `sim/` | simulation models of the two SRAM macros (plain write) and the ICG cell |
-| `tb/`, `tests/cases/` | self-checking testbench, generated cases with their generator, recorded workload trace |
+| `tb/`, `tests/cases/` | self-checking testbench, generated cases with their generators, recorded workload trace |
+| `eco/` | ECO revision: its RTL patch on the frozen `rtl/`, and its design description |
 | `model/` | reference model |
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | ORFS settings, outline, floorplan, pins, power grid, scan scripts |
 | `scripts/` | own checks: floorplan and scan targets, SLVT share; layout picture |
-| `signoff/` | sign-off configuration and the locked limits |
+| `signoff/` | sign-off configurations of both revisions and the locked limits |
 | `doc/` | specification, port and register interface, design review |
 | `runs/` | run table, run records, layout picture |
 
@@ -128,6 +148,8 @@ and the installed `signoff` command, which is the project's sign-off.
 | `make synth`, `make floorplan`, `make place` | flow stages; each reruns when the content of its inputs changes |
 | `make cts`, `make grt`, `make route`, `make eco`, `make final` | clock tree, global route with hold repair, detailed route and fill, repair on the extracted routed database, final database, GDS and netlist |
 | `make signoff` | the whole sign-off run on the final layout, then the project's own checks on it |
+| `make eco-rtl` | ECO revision's RTL: the patch in `eco/` applied to a copy of `rtl/` in `build/eco/rtl`, stopping on any hunk that does not apply |
+| `make eco-bench`, `make eco-mutants` | lock, design and testbench checks, then mutants and coverage, of the ECO revision's RTL |
 | `make views` | hand-off views: LEF abstract, Liberty for each corner, SPEF, netlist, SDC |
 | `make clocks` | clock insertion and skew at the registers and port registers of the final layout |
 | `make early` | sign-off constraint and tap checks on the placed database |

@@ -87,7 +87,7 @@ it.
        the ECO only masks marked hits out of it. The stop rule is unchanged,
        and ``SKIP_MARKED`` is sampled at each event start.
      - ``directed`` for the base result, passes at f4f8fb1. Cases A and B
-       with the ECO revision: ``eco_marked``, passes at cb0d09e.
+       with the ECO revision: ``eco_marked``, passes at 57edea9.
    * - R9
      - The kit's SRAM models OR a write into the old word, so a reused bank
        half read an older event's hits merged into the new ones.

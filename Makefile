@@ -292,3 +292,73 @@ eco-bench: eco-rtl
 eco-mutants: eco-rtl
 	test build/eco/rtl -ef $(ECO_DIR)/rtl
 	signoff run $(ECO_CONFIG) --only mutants,coverage -j 3 --out $(BUILD)/signoff/eco_mutants
+
+# ------------------------------------------------------------------------------
+# ECO revision: layout
+# ------------------------------------------------------------------------------
+
+# The revision has its own ORFS work folder and flow variant. Its synthesis
+# netlist is the reference of the equivalence check and the source of the
+# new cells, which flow/eco_revision.tcl adds to the base's final database.
+# The filled result goes through the stock final report and GDS steps.
+ECO_WORK    = $(ECO_DIR)/orfs
+ECO_RESULTS = $(ECO_WORK)/results/asap7/muskrat_tf/eco
+ECO_LOGS    = $(ECO_WORK)/logs/asap7/muskrat_tf/eco
+ECO_VIEWS   = $(BUILD)/muskrat_tf_eco
+ECO_VERILOG = $(patsubst rtl/%,$(ECO_DIR)/rtl/%,$(VERILOG_FILES))
+ECO_CORES  ?= 8
+PYTHON     ?= python3
+
+ECO_ORFS    = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
+              WORK_HOME=$(ECO_WORK) FLOW_VARIANT=eco NUM_CORES=4 DONT_USE_CELLS='$(DONT_USE)' \
+              VERILOG_FILES='$(ECO_VERILOG)'
+ECO_BACKEND = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/backend.mk \
+              WORK_HOME=$(ECO_WORK) FLOW_VARIANT=eco NUM_CORES=$(ECO_CORES) DONT_USE_CELLS='$(DONT_USE)' \
+              VERILOG_FILES='$(ECO_VERILOG)'
+
+ECO_LAYOUT_INPUTS = flow/eco_revision.tcl flow/clock_sinks.tcl eco/patch_cells.py
+
+ECO_SYNTH_DIGEST  := $(call digest,$(SYNTH_DIGEST),$(ECO_PATCH))
+ECO_LAYOUT_DIGEST := $(call digest_code,$(ECO_SYNTH_DIGEST) $(FINAL_DIGEST),$(ECO_LAYOUT_INPUTS))
+
+.PHONY: eco-synth eco-layout eco-scan-shift
+
+eco-synth: $(ECO_DIR)/stamps/synth.$(ECO_SYNTH_DIGEST)
+
+$(ECO_DIR)/stamps/synth.$(ECO_SYNTH_DIGEST): $(ECO_DIR)/stamps/rtl.$(ECO_RTL_DIGEST)
+	rm -f $(ECO_DIR)/stamps/synth.* $(ECO_DIR)/stamps/layout.*
+	$(ECO_ORFS) clean_synth
+	$(ECO_ORFS) synth
+	mkdir -p $(ECO_VIEWS)
+	cp $(ECO_RESULTS)/1_2_yosys.v $(ECO_VIEWS)/synth.v
+	touch $@
+
+# The run target does not pass OpenROAD's exit status, so the log's last
+# line is checked.
+eco-layout: $(ECO_DIR)/stamps/layout.$(ECO_LAYOUT_DIGEST)
+
+$(ECO_DIR)/stamps/layout.$(ECO_LAYOUT_DIGEST): $(STAMPS)/final.$(FINAL_DIGEST) $(ECO_DIR)/stamps/synth.$(ECO_SYNTH_DIGEST)
+	rm -f $(ECO_DIR)/stamps/layout.*
+	rm -f $(ECO_RESULTS)/6_* $(ECO_VIEWS)/final.*
+	$(PYTHON) eco/patch_cells.py $(VIEWS)/synth.v $(ECO_VIEWS)/synth.v --out $(ECO_RESULTS)/6_0_patch.tcl
+	cp $(VIEWS)/final.odb $(ECO_RESULTS)/6_0_base.odb
+	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_0_base.sdc
+	$(ECO_BACKEND) run RUN_SCRIPT=flow/eco_revision.tcl RUN_LOG_NAME_STEM=6_0_eco_revision \
+	  ECO_START=6_0_base.odb ECO_START_SDC=6_0_base.sdc ECO_PATCH=$(abspath $(ECO_RESULTS))/6_0_patch.tcl
+	grep -q '^ECO revision complete' $(ECO_LOGS)/6_0_eco_revision.log
+	cp $(ECO_RESULTS)/6_0_base.sdc $(ECO_RESULTS)/6_1_fill.sdc
+	$(ECO_BACKEND) do-6_report do-gds
+	cp $(ECO_RESULTS)/6_final.odb $(ECO_VIEWS)/final.odb
+	cp $(ECO_RESULTS)/6_final.gds $(ECO_VIEWS)/final.gds
+	cp $(ECO_RESULTS)/6_final.v   $(ECO_VIEWS)/final.v
+	cp $(ECO_RESULTS)/6_final.def $(ECO_VIEWS)/final.def
+	touch $@
+
+# Scan shift through every chain of the revision, then a cut chain that
+# must fail
+eco-scan-shift: eco-layout
+	tests/scan_shift/run $(ECO_VIEWS)/final.odb --work $(BUILD)/eco_scan_shift
+	if tests/scan_shift/run $(ECO_VIEWS)/final.odb --cut 7 --work $(BUILD)/eco_scan_shift_bad \
+	    > $(BUILD)/eco_scan_shift_bad.log 2>&1; then \
+	    echo "scan_shift passed the revision with chain 7 cut"; exit 1; \
+	fi

@@ -18,12 +18,34 @@ size_ratio = 0.75
 # ECO layout: [files], [frozen] and the ECO's own goals
 # ------------------------------------------------------------------------------
 
-# Not given yet. The ECO layout stage, which makes the ECO's netlist and
-# databases, is still to be written, so only the function checks (lock,
-# design, bench, coverage, mutants) run from this file. That stage adds
-# [files] for its netlist and final database, the [frozen] table against the
-# frozen base database, and the ECO's own goals (at most 200 existing cells
-# moved or resized) here.
+# make eco-layout writes the revision's views: its synthesis netlist, which
+# is the reference of the equivalence check, and the database and GDS of the
+# base's final layout with the new cells added.
+[files]
+synth = "build/muskrat_tf_eco/synth.v"
+odb   = "build/muskrat_tf_eco/final.odb"
+gds   = "build/muskrat_tf_eco/final.gds"
+
+# The base's placement is frozen except for at most 200 cells, so placement
+# itself is not kept. The clock tree is kept but for the two new flops.
+[frozen]
+start  = "build/muskrat_tf/final.odb"
+keep   = ["clock_tree", "pins", "pin_order", "outline"]
+except = ["u_hit_search/event_skip_marked*", "u_register_file/skip_marked*"]
+reason = "the revision's two flops, SKIP_MARKED and its copy sampled at each event start, are clocked from existing leaves of the tree"
+
+[[goal]]
+figure = "cells_moved"
+max    = 200
+
+[[goal]]
+figure = "cells_resized"
+max    = 200
+
+[[goal]]
+figure = "cells_changed"
+value  = "cells_moved + cells_resized"
+max    = 200
 
 # ------------------------------------------------------------------------------
 # Ports that the specification gives no budget

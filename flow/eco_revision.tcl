@@ -1,0 +1,399 @@
+# ==============================================================================
+# eco_revision.tcl: ECO revision cells added to the frozen database
+# ==============================================================================
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design $::env(ECO_START) $::env(ECO_START_SDC)
+source [file join [file dirname [info script]] clock_sinks.tcl]
+
+set block [ord::get_db_block]
+set db    [ord::get_db]
+set dbu   [$block getDbUnitsPerMicron]
+
+set most_changed 200
+set routed       [design_is_routed]
+
+# Master, place and orientation of each instance
+proc instance_state {} {
+  set state [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isFiller]} continue
+    dict set state [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  }
+  return $state
+}
+
+# Pins of each signal net
+proc net_state {} {
+  set state [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
+    set pins [lmap iterm [$net getITerms] {
+      string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]
+    }]
+    dict set state [$net getName] [lsort $pins]
+  }
+  return $state
+}
+
+proc center {object} {
+  set box [$object getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc distance {first second} {
+  return [expr {abs([lindex $first 0] - [lindex $second 0]) + abs([lindex $first 1] - [lindex $second 1])}]
+}
+
+# ------------------------------------------------------------------------------
+# Patch table
+# ------------------------------------------------------------------------------
+
+# eco/patch_cells.py lists the cells of the revised synthesis that the base
+# lacks. A pin goes to a new net, or to a net of the base named by the cell
+# and pin that drive it (any one of them that the database still has).
+set cells     {}
+set registers {}
+set rewires   {}
+proc eco_cell     {name master pins} { lappend ::cells     [list $name $master $pins] }
+proc eco_register {name master pins} { lappend ::registers [list $name $master $pins] }
+proc eco_rewire   {name pin net}     { lappend ::rewires   [list $name $pin $net] }
+source $::env(ECO_PATCH)
+
+proc base_net {drivers} {
+  set block [ord::get_db_block]
+  foreach driver $drivers {
+    lassign $driver name pin
+    if {$name eq "port"} {
+      set bterm [$block findBTerm $pin]
+      if {$bterm ne "NULL" && [$bterm getNet] ne "NULL"} {
+        return [$bterm getNet]
+      }
+      continue
+    }
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} continue
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL"} continue
+    # A macro output that the base left open gets its own net
+    if {[$iterm getNet] eq "NULL"} {
+      set net [odb::dbNet_create $block "${name}_[regsub -all {[][]} $pin _]"]
+      $iterm connect $net
+    }
+    return [$iterm getNet]
+  }
+  error "eco_revision: no net of the base is driven by [join $drivers {, }]"
+}
+
+proc patch_net {token} {
+  set block [ord::get_db_block]
+  lassign $token kind value
+  if {$kind eq "base"} {
+    return [base_net $value]
+  }
+  set net [$block findNet $value]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block $value]
+  }
+  return $net
+}
+
+# Synthesis maps registers to DFFHQN, which the base swapped for its scan twin
+proc placed_master {master} {
+  regsub {^DFFHQNx([0-9])_} $master {SDFHx\1_} master
+  set found [[ord::get_db] findMaster $master]
+  if {$found eq "NULL"} {
+    error "eco_revision: no master $master"
+  }
+  return $found
+}
+
+# ------------------------------------------------------------------------------
+# New cells and connections
+# ------------------------------------------------------------------------------
+
+set instances_before [instance_state]
+set nets_before      [net_state]
+
+remove_fillers
+if {$routed} {
+  global_route -start_incremental
+}
+
+set added {}
+set is_new [dict create]
+foreach entry [concat $cells $registers] {
+  lassign $entry name master pins
+  set inst [odb::dbInst_create $block [placed_master $master] $name]
+  if {$inst eq "NULL"} {
+    error "eco_revision: cannot create $name"
+  }
+  foreach {pin token} $pins {
+    [$inst findITerm $pin] connect [patch_net $token]
+  }
+  lappend added $inst
+  dict set is_new $inst 1
+}
+
+set flops {}
+foreach entry $registers {
+  lappend flops [$block findInst [lindex $entry 0]]
+}
+
+# Old logic left without loads is removed
+set removed 0
+set released {}
+foreach entry $rewires {
+  lassign $entry name pin token
+  set iterm [[$block findInst $name] findITerm $pin]
+  lappend released [$iterm getNet]
+  $iterm disconnect
+  $iterm connect [patch_net $token]
+}
+while {[llength $released]} {
+  set released [lassign $released net]
+  if {$net eq "NULL" || [llength [$net getBTerms]]} continue
+  set driver ""
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } else {
+      incr loads
+    }
+  }
+  if {$loads || $driver eq "" || [[$driver getMaster] isBlock]
+      || [regexp {^(SDF|DFF|ICG)} [[$driver getMaster] getName]]} continue
+  foreach iterm [$driver getITerms] {
+    if {![$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+      lappend released [$iterm getNet]
+    }
+  }
+  puts "ECO revision: [$driver getName] removed, its output is no longer read"
+  odb::dbInst_destroy $driver
+  odb::dbNet_destroy $net
+  incr removed
+}
+
+# ------------------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------------------
+
+# Each new cell starts at the centre of the existing cells on its nets, so
+# it lands beside the logic that it joins. Clock, scan enable and reset nets
+# span the block and are left out. Cells with only new neighbours follow
+# them in a second pass.
+set wide_net 16
+foreach pass {1 2 3} {
+  foreach inst $added {
+    if {[$inst getPlacementStatus] eq "PLACED"} continue
+    set xs {}
+    set ys {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > $wide_net} continue
+      foreach other [$net getITerms] {
+        set neighbour [$other getInst]
+        if {$neighbour eq $inst || [$neighbour getPlacementStatus] eq "NONE"} continue
+        lassign [center $neighbour] x y
+        lappend xs $x
+        lappend ys $y
+      }
+    }
+    if {![llength $xs]} {
+      if {$pass < 3} continue
+      error "eco_revision: [$inst getName] has no placed neighbour"
+    }
+    $inst setLocation [expr {int([tcl::mathop::+ {*}$xs] / [llength $xs])}] \
+                      [expr {int([tcl::mathop::+ {*}$ys] / [llength $ys])}]
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# ------------------------------------------------------------------------------
+# Clock leaves
+# ------------------------------------------------------------------------------
+
+# The patch gives a new flop the root net of its branch (a clock port or a
+# clock gate's output). The flop is moved to the nearest leaf of that
+# branch, so that it sees the skew of its neighbours.
+foreach flop $flops {
+  set clock [$flop findITerm CLK]
+  set root  [clock_sinks::branch_root [$clock getNet]]
+  set here  [center $flop]
+  set best  ""
+  foreach leaf [clock_sinks::leaves $root] {
+    set source [clock_sinks::driver $leaf]
+    if {$source eq ""} continue
+    set gap [distance $here [lrange [$source getAvgXY] 1 2]]
+    if {$best eq "" || $gap < $best_gap} {
+      set best     $leaf
+      set best_gap $gap
+    }
+  }
+  if {$best eq ""} {
+    error "eco_revision: no clock leaf below [$root getName] for [$flop getName]"
+  }
+  $clock disconnect
+  $clock connect $best
+  puts [format "ECO revision: %s clocked from leaf %s, %.1f um from its driver" \
+          [$flop getName] [$best getName] [expr {$best_gap / double($dbu)}]]
+}
+
+# ------------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------------
+
+# A new flop goes into the nearest link of an existing chain whose two flops
+# share its clock leaf, so the link keeps no skew. The scan flop has only an
+# inverted output, so the chain gains one inversion, which the scan shift
+# test reads from the netlist. A link with a hold buffer between its flops
+# is passed over.
+foreach flop $flops {
+  set leaf [[$flop findITerm CLK] getNet]
+  set here [center $flop]
+  set best ""
+  foreach iterm [$leaf getITerms] {
+    set previous [$iterm getInst]
+    if {$previous eq $flop || ![string match SDFH* [[$previous getMaster] getName]]} continue
+    set link [[$previous findITerm QN] getNet]
+    if {$link eq "NULL"} continue
+    foreach load [$link getITerms] {
+      set next [$load getInst]
+      if {[[$load getMTerm] getName] ne "SI" || $next eq $flop} continue
+      if {[[$next findITerm CLK] getNet] ne $leaf} continue
+      set gap [distance $here [center $previous]]
+      if {$best eq "" || $gap < $best_gap} {
+        set best     [list $previous $load]
+        set best_gap $gap
+      }
+    }
+  }
+  if {$best eq ""} {
+    error "eco_revision: no scan link on leaf [$leaf getName] for [$flop getName]"
+  }
+  lassign $best previous load
+  set link [$load getNet]
+  $load disconnect
+  [$flop findITerm SI] connect $link
+  $load connect [[$flop findITerm QN] getNet]
+  [$flop findITerm SE] connect [[$previous findITerm SE] getNet]
+  puts [format "ECO revision: %s shifts between %s and %s, %.1f um away" [$flop getName] \
+          [$previous getName] [[$load getInst] getName] [expr {$best_gap / double($dbu)}]]
+}
+
+# ------------------------------------------------------------------------------
+# Legalization
+# ------------------------------------------------------------------------------
+
+# Unchanged cells are locked, so that only the new cells move and the wires
+# of the base stay valid.
+set locked {}
+foreach inst [$block getInsts] {
+  if {[dict exists $is_new $inst] || [$inst getPlacementStatus] ne "PLACED"} continue
+  $inst setPlacementStatus LOCKED
+  lappend locked $inst
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Changed cells are counted against the allowance for the revision
+set moved   0
+set resized 0
+set changed [dict create]
+dict for {name now} [instance_state] {
+  if {![dict exists $instances_before $name]} {
+    dict set changed $name 1
+    continue
+  }
+  set before [dict get $instances_before $name]
+  if {[lindex $before 0] ne [lindex $now 0]} {
+    incr resized
+    dict set changed $name 1
+  } elseif {$before ne $now} {
+    incr moved
+    dict set changed $name 1
+  }
+}
+puts "ECO revision: [llength $added] cells added, [llength $flops] of them flops,\
+ $removed removed, $moved moved, $resized resized"
+if {$moved + $resized > $most_changed} {
+  error "eco_revision: [expr {$moved + $resized}] existing cells moved or resized, more than $most_changed"
+}
+
+global_connect
+
+if {!$routed} {
+  orfs_write_db $::env(RESULTS_DIR)/6_0_eco_placed.odb
+  puts "ECO revision placed; the start database is not routed, so routing is skipped"
+  exit
+}
+
+# ------------------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------------------
+
+# Wires are removed on each net whose pins changed or belong to a new or
+# moved cell.
+set rewire [dict create]
+dict for {name pins} [net_state] {
+  if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne $pins} {
+    dict set rewire $name 1
+    continue
+  }
+  foreach pin $pins {
+    if {[dict exists $changed [file dirname $pin]]} {
+      dict set rewire $name 1
+      break
+    }
+  }
+}
+dict for {name flag} $rewire {
+  set wire [[$block findNet $name] getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "ECO revision: [dict size $rewire] nets to route again"
+
+global_route -end_incremental \
+  -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_revision.rpt
+
+# The router can stop with DRT-1231 on a pin of a net that was not touched,
+# next to the new cells. That net's wire is removed as well and the route
+# is run again.
+set attempts 0
+while {true} {
+  utl::teeStringBegin
+  set failed [catch {
+    detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_revision_drc.rpt \
+      -output_maze $::env(RESULTS_DIR)/maze_eco_revision.log -verbose 1
+  } message]
+  set log [utl::teeStringEnd]
+  if {!$failed} break
+  set pins [regexp -all -inline {Pin (\S+) does not have access point} $log]
+  if {$message ne "DRT-1231" || ![llength $pins] || [incr attempts] > 3} {
+    error $message
+  }
+  foreach {line pin} $pins {
+    set inst [$block findInst [file dirname $pin]]
+    set net  [[$inst findITerm [file tail $pin]] getNet]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    puts "ECO revision: no access to $pin, wires of [$net getName] removed"
+  }
+}
+if {![design_is_routed]} {
+  error "eco_revision: nets left unrouted"
+}
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+puts "ECO revision complete"

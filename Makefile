@@ -307,7 +307,7 @@ ECO_LOGS    = $(ECO_WORK)/logs/asap7/muskrat_tf/eco
 ECO_VIEWS   = $(BUILD)/muskrat_tf_eco
 ECO_VERILOG = $(patsubst rtl/%,$(ECO_DIR)/rtl/%,$(VERILOG_FILES))
 ECO_CORES  ?= 8
-PYTHON     ?= python3
+ECO_LIBERTY = $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_TT_nldm_2*.lib*
 
 ECO_ORFS    = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
               WORK_HOME=$(ECO_WORK) FLOW_VARIANT=eco NUM_CORES=4 DONT_USE_CELLS='$(DONT_USE)' \
@@ -340,7 +340,9 @@ eco-layout: $(ECO_DIR)/stamps/layout.$(ECO_LAYOUT_DIGEST)
 $(ECO_DIR)/stamps/layout.$(ECO_LAYOUT_DIGEST): $(STAMPS)/final.$(FINAL_DIGEST) $(ECO_DIR)/stamps/synth.$(ECO_SYNTH_DIGEST)
 	rm -f $(ECO_DIR)/stamps/layout.*
 	rm -f $(ECO_RESULTS)/6_* $(ECO_VIEWS)/final.*
-	$(PYTHON) eco/patch_cells.py $(VIEWS)/synth.v $(ECO_VIEWS)/synth.v --out $(ECO_RESULTS)/6_0_patch.tcl
+	mkdir -p $(ECO_RESULTS) $(ECO_VIEWS)
+	$(PYTHON_EXE) eco/patch_cells.py $(VIEWS)/synth.v $(ECO_VIEWS)/synth.v \
+	  --liberty '$(ECO_LIBERTY)' --out $(ECO_RESULTS)/6_0_patch.tcl
 	cp $(VIEWS)/final.odb $(ECO_RESULTS)/6_0_base.odb
 	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_0_base.sdc
 	$(ECO_BACKEND) run RUN_SCRIPT=flow/eco_revision.tcl RUN_LOG_NAME_STEM=6_0_eco_revision \

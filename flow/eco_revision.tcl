@@ -10,7 +10,12 @@ set block [ord::get_db_block]
 set db    [ord::get_db]
 set dbu   [$block getDbUnitsPerMicron]
 
+# At most 200 existing cells may move or change size. The limit can be set
+# lower to see the count fail.
 set most_changed 200
+if {[info exists ::env(ECO_MOST_CHANGED)]} {
+  set most_changed $::env(ECO_MOST_CHANGED)
+}
 set routed       [design_is_routed]
 
 # Master, place and orientation of each instance
@@ -283,6 +288,34 @@ foreach flop $flops {
 }
 
 # ------------------------------------------------------------------------------
+# Buffering
+# ------------------------------------------------------------------------------
+
+# One cell drives the mask select of all four hit_select instances, which
+# stand far apart. repair_design buffers and sizes the new nets, while every
+# cell and net of the base is set dont_touch, so that it changes none of
+# them.
+set_dont_use $::env(DONT_USE_CELLS)
+estimate_parasitics -placement
+set untouched {}
+foreach inst [$block getInsts] {
+  if {![dict exists $is_new $inst] && ![$inst isDoNotTouch]} {
+    $inst setDoNotTouch 1
+    lappend untouched $inst
+  }
+}
+foreach net [$block getNets] {
+  if {[dict exists $nets_before [$net getName]] && ![$net isDoNotTouch]} {
+    $net setDoNotTouch 1
+    lappend untouched $net
+  }
+}
+repair_design
+foreach object $untouched {
+  $object setDoNotTouch 0
+}
+
+# ------------------------------------------------------------------------------
 # Legalization
 # ------------------------------------------------------------------------------
 
@@ -290,7 +323,7 @@ foreach flop $flops {
 # of the base stay valid.
 set locked {}
 foreach inst [$block getInsts] {
-  if {[dict exists $is_new $inst] || [$inst getPlacementStatus] ne "PLACED"} continue
+  if {![dict exists $instances_before [$inst getName]] || [$inst getPlacementStatus] ne "PLACED"} continue
   $inst setPlacementStatus LOCKED
   lappend locked $inst
 }
@@ -318,7 +351,8 @@ dict for {name now} [instance_state] {
     dict set changed $name 1
   }
 }
-puts "ECO revision: [llength $added] cells added, [llength $flops] of them flops,\
+set count [expr {[llength [$block getInsts]] - [dict size $instances_before] + $removed}]
+puts "ECO revision: $count cells added, [llength $flops] of them flops,\
  $removed removed, $moved moved, $resized resized"
 if {$moved + $resized > $most_changed} {
   error "eco_revision: [expr {$moved + $resized}] existing cells moved or resized, more than $most_changed"

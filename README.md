@@ -71,9 +71,19 @@ The ECO revision (`CTRL.SKIP_MARKED`, specification section 11) exists as
 RTL and tests only. Its RTL is the frozen RTL with the patch in `eco/`, and
 `signoff/muskrat_tf_eco.toml` judges its function with the base's locked
 limits. Lock, design, bench, coverage and mutants pass on it, and its
-workload run reproduces the base's recorded trace. Its layout stage is not
-written yet, so its gate simulation and every netlist and layout check are
-still to run.
+workload run reproduces the base's recorded trace.
+
+Its layout is a stage on the base's final database (`make eco-layout`).
+`eco/patch_cells.py` compares the synthesis netlists of the base and the
+patched RTL by random simulation and lists the cells that the base lacks,
+and `flow/eco_revision.tcl` adds them with every base cell locked, hangs the
+two new flops on clock leaves and scan links of their own branches, and
+routes the changed nets again. On a clock-tree database of the current
+placement it added 95 cells (91 from the patch, 2 buffers, 2 flops),
+removed 20 that the old read-back left unread, and moved or resized no
+existing cell. The scan shift passed there with the new flops in chains 4
+and 12. Its routing part, its GDS and the sign-off run of the revision have
+not been run yet.
 
 ## Open items and known weaknesses
 
@@ -150,6 +160,8 @@ and the installed `signoff` command, which is the project's sign-off.
 | `make signoff` | the whole sign-off run on the final layout, then the project's own checks on it |
 | `make eco-rtl` | ECO revision's RTL: the patch in `eco/` applied to a copy of `rtl/` in `build/eco/rtl`, stopping on any hunk that does not apply |
 | `make eco-bench`, `make eco-mutants` | lock, design and testbench checks, then mutants and coverage, of the ECO revision's RTL |
+| `make eco-synth`, `make eco-layout` | ECO revision's synthesis netlist, then its final database, GDS, netlist and DEF in `build/muskrat_tf_eco` from the base's final database |
+| `make eco-scan-shift` | a shift through every scan chain of the ECO revision, with its failing copy |
 | `make views` | hand-off views: LEF abstract, Liberty for each corner, SPEF, netlist, SDC |
 | `make clocks` | clock insertion and skew at the registers and port registers of the final layout |
 | `make early` | sign-off constraint and tap checks on the placed database |

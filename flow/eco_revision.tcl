@@ -16,7 +16,7 @@ set most_changed 200
 if {[info exists ::env(ECO_MOST_CHANGED)]} {
   set most_changed $::env(ECO_MOST_CHANGED)
 }
-set routed       [design_is_routed]
+set routed [design_is_routed]
 
 # Master, place and orientation of each instance
 proc instance_state {} {
@@ -151,12 +151,17 @@ set released {}
 foreach entry $rewires {
   lassign $entry name pin token
   set iterm [[$block findInst $name] findITerm $pin]
-  lappend released [$iterm getNet]
+  if {[$iterm getNet] ne "NULL"} {
+    lappend released [[$iterm getNet] getName]
+  }
   $iterm disconnect
   $iterm connect [patch_net $token]
 }
+# Nets are held by name, since one can be reached twice and destroyed in
+# between.
 while {[llength $released]} {
-  set released [lassign $released net]
+  set released [lassign $released name]
+  set net [$block findNet $name]
   if {$net eq "NULL" || [llength [$net getBTerms]]} continue
   set driver ""
   set loads 0
@@ -171,7 +176,7 @@ while {[llength $released]} {
       || [regexp {^(SDF|DFF|ICG)} [[$driver getMaster] getName]]} continue
   foreach iterm [$driver getITerms] {
     if {![$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
-      lappend released [$iterm getNet]
+      lappend released [[$iterm getNet] getName]
     }
   }
   puts "ECO revision: [$driver getName] removed, its output is no longer read"

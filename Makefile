@@ -85,14 +85,14 @@ CTS_INPUTS   = flow/backend.mk flow/cts_prepare.tcl flow/cts_repair.tcl flow/por
                flow/grt_layers.tcl flow/grt_repair.tcl flow/timing_summary.tcl flow/correlation.tcl
 ECO_INPUTS   = flow/eco.tcl
 FINAL_INPUTS = flow/final_timing.tcl
-VIEWS_INPUTS = flow/views.tcl
+VIEWS_INPUTS = flow/views.tcl constraints/shift.sdc
 
 CTS_DIGEST   := $(call digest_code,$(PLACE_DIGEST),$(CTS_INPUTS))
 ECO_DIGEST   := $(call digest_code,$(CTS_DIGEST),$(ECO_INPUTS))
 FINAL_DIGEST := $(call digest_code,$(ECO_DIGEST),$(FINAL_INPUTS))
 VIEWS_DIGEST := $(call digest_code,$(FINAL_DIGEST),$(VIEWS_INPUTS))
 
-.PHONY: cts grt route eco final views clocks
+.PHONY: cts grt route eco final views revision-views check-views revision-check-views clocks
 
 cts: $(STAMPS)/cts.$(CTS_DIGEST)
 
@@ -143,26 +143,93 @@ $(STAMPS)/final.$(FINAL_DIGEST): $(STAMPS)/eco.$(ECO_DIGEST)
 	cp $(RESULTS)/6_final.def $(VIEWS)/final.def
 	touch $@
 
-# One session a corner, the slow one first
+# ------------------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------------------
+
+# $(call write_views,REVISION,DATABASE,FOLDER) writes the views of a final
+# database to FOLDER. The GDS and netlist are copied from beside the
+# database, under the same stem. One session a corner, the slow one first,
+# then one for the shift mode's constraints. A session counts as done only
+# when its log ends with the completion line.
+VIEW_SESSIONS = slow:func typical:func fast:func slow:shift
+LOGS          = $(WORK)/logs/asap7/muskrat_tf/base
+
+define write_views
+	rm -rf $(3)
+	for session in $(VIEW_SESSIONS); do \
+	  corner=$${session%:*}; mode=$${session#*:}; \
+	  $(BACKEND) NUM_CORES=2 run RUN_SCRIPT=flow/views.tcl RUN_LOG_NAME_STEM=7_views_$(1)_$${corner}_$${mode} \
+	    VIEW_CORNER=$$corner VIEW_MODE=$$mode VIEWS_DIR=$(abspath $(3)) DATABASE=$(abspath $(2)) \
+	    SHIFT_SDC_FILE=constraints/shift.sdc; \
+	  grep -q '^Views complete' $(LOGS)/7_views_$(1)_$${corner}_$${mode}.log || exit 1; \
+	done
+	cp $(basename $(2)).gds $(3)/muskrat_tf.gds
+	cp $(basename $(2)).v   $(3)/muskrat_tf.v
+endef
+
 views: $(STAMPS)/views.$(VIEWS_DIGEST)
 
 $(STAMPS)/views.$(VIEWS_DIGEST): $(STAMPS)/final.$(FINAL_DIGEST)
 	rm -f $(STAMPS)/views.*
-	rm -rf $(VIEWS)/views
-	for corner in slow typical fast; do \
-	  $(BACKEND) run RUN_SCRIPT=flow/views.tcl RUN_LOG_NAME_STEM=7_views_$$corner \
-	    VIEW_CORNER=$$corner VIEWS_DIR=$(abspath $(VIEWS))/views \
-	    DATABASE=$(abspath $(RESULTS))/6_final.odb || exit 1; \
-	done
-	cp $(RESULTS)/6_final.v $(VIEWS)/views/muskrat_tf.v
+	$(call write_views,base,$(VIEWS)/final.odb,$(VIEWS)/views)
 	touch $@
+
+# Views of another revision, such as an ECO, without stamps:
+#   make revision-views REVISION=name REVISION_DB=path/6_final.odb
+REVISION_VIEWS = $(BUILD)/$(REVISION)/views
+
+revision-views:
+	test -n "$(REVISION)" -a -f "$(REVISION_DB)"
+	$(call write_views,$(REVISION),$(REVISION_DB),$(REVISION_VIEWS))
+
+# $(call check_views,REVISION,DATABASE,FOLDER) reads the views back against
+# the database, then damaged copies, each of which must fail: one without a
+# LEF pin, one without a Liberty arc, one without the shift mode's SDC and
+# one whose fast view holds the slow corner's delays. A copy links the views
+# it leaves as they are.
+CHECK_VIEWS = $(BACKEND) NUM_CORES=2 run RUN_SCRIPT=scripts/check_views.tcl
+
+define check_views
+	$(CHECK_VIEWS) RUN_LOG_NAME_STEM=7_check_views_$(1) DATABASE=$(abspath $(2)) VIEWS_DIR=$(abspath $(3))
+	grep -q '^VIEWS CHECK PASS' $(LOGS)/7_check_views_$(1).log
+	for damage in pin arc missing corner; do \
+	  rm -rf $(3)_$$damage; mkdir $(3)_$$damage; \
+	  ln -s $(abspath $(3))/* $(3)_$$damage; \
+	done
+	rm $(3)_pin/muskrat_tf.lef
+	sed '/^  PIN hit_tready$$/,/^  END hit_tready$$/d' $(3)/muskrat_tf.lef > $(3)_pin/muskrat_tf.lef
+	rm $(3)_arc/muskrat_tf_slow.lib
+	awk '/pin\("hit_tready"\)/ { port = 1 } \
+	     port && !done && /timing\(\)/ { skip = 1 } \
+	     skip { depth += gsub(/[{]/, "{") - gsub(/[}]/, "}"); if (!depth) { skip = 0; done = 1 }; next } \
+	     { print }' $(3)/muskrat_tf_slow.lib > $(3)_arc/muskrat_tf_slow.lib
+	rm $(3)_missing/muskrat_tf_shift.sdc
+	rm $(3)_corner/muskrat_tf_fast.lib
+	sed 's/^library (muskrat_tf_slow)/library (muskrat_tf_fast)/' $(3)/muskrat_tf_slow.lib > $(3)_corner/muskrat_tf_fast.lib
+	for damage in pin:'lef: port hit_tready missing' arc:'slow.lib: output hit_tready has no' \
+	              missing:'shift.sdc missing' corner:'fast.lib: clock-to-output'; do \
+	  log=$(LOGS)/7_check_views_$(1)_$${damage%%:*}.log; \
+	  $(CHECK_VIEWS) RUN_LOG_NAME_STEM=7_check_views_$(1)_$${damage%%:*} DATABASE=$(abspath $(2)) \
+	    VIEWS_DIR=$(abspath $(3))_$${damage%%:*} > /dev/null 2>&1; \
+	  grep '^FAIL' $$log | head -5; \
+	  if ! grep -q '^VIEWS CHECK FAIL' $$log || ! grep -q "^FAIL: .*$${damage#*:}" $$log; then \
+	    echo "check_views did not fail on views with a damaged $${damage%%:*}"; exit 1; \
+	  fi; \
+	done
+endef
+
+check-views: $(STAMPS)/views.$(VIEWS_DIGEST)
+	$(call check_views,base,$(VIEWS)/final.odb,$(VIEWS)/views)
+
+revision-check-views:
+	test -n "$(REVISION)" -a -f "$(REVISION_DB)"
+	$(call check_views,$(REVISION),$(REVISION_DB),$(REVISION_VIEWS))
 
 # Clock insertion and skew of the final layout, against the port bound, and
 # sinks on trunk nets. The second run moves one register onto a trunk net
 # and must fail. The ORFS 'run' target does not pass the exit status, so the
 # verdicts are read from the logs.
-LOGS = $(WORK)/logs/asap7/muskrat_tf/base
-
 clocks: $(STAMPS)/final.$(FINAL_DIGEST)
 	rm -f $(LOGS)/7_clock_skew.log $(LOGS)/7_clock_skew_bad.log
 	-$(BACKEND) run RUN_SCRIPT=scripts/clock_skew.tcl RUN_LOG_NAME_STEM=7_clock_skew \

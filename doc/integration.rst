@@ -11,20 +11,43 @@ interface*, and the design in *Muskrat-TF block specification*.
 1. Hand-off views
 =================
 
-The views below are built by ``make views`` from the final database. They
-are written one corner to a session, so that each timing view carries only
-its own corner's delays.
+The views below are built by ``make views`` from the final database and
+checked by ``make check-views``. They are written one corner to a session,
+so that each timing view carries only its own corner's delays.
 
 ================================== ============================================
 View                               File under ``build/muskrat_tf/views/``
 ================================== ============================================
-layout                             ``build/muskrat_tf/final.gds``
+layout                             ``muskrat_tf.gds``
 abstract                           ``muskrat_tf.lef``
 timing, slow, typical and fast     ``muskrat_tf_<corner>.lib``
 netlist                            ``muskrat_tf.v``
-parasitics                         ``muskrat_tf.spef``
-constraints                        ``muskrat_tf.sdc``
+parasitics, for each corner        ``muskrat_tf_<corner>.spef``
+constraints, functional mode       ``muskrat_tf_func.sdc``
+constraints, scan shift mode       ``muskrat_tf_shift.sdc``
 ================================== ============================================
+
+The timing views model the functional mode, with ``scan_en`` held low. They
+are written without the SDC's driving cells, because the timing model would
+otherwise count the driving cell of the clock port into every arc. The chip's
+own drivers are timed at the top. The supply ports ``VDD`` and ``VSS``
+appear in the timing views as input pins without timing. The kit has one
+extraction rule set, so the three SPEF files hold the same extraction.
+
+The constraint files are the mode's SDC as read against the built tree.
+Port delays refer to the clock pin of the register nearest the clock's mean
+arrival (``-reference_pin``), and the files name the block's own instances,
+so they apply to the block alone and not at the chip.
+
+Some ports have no arc to a clock in the timing views, and are listed below.
+
+=============================== ===============================================
+Ports                           Arcs absent and reason
+=============================== ===============================================
+``rst_n``, ``presetn``          hold, asynchronous resets with a maximum delay
+``scan_en``                     all, held low in the functional mode
+``trk_out_tdata[191:169]``      clock-to-output, tied to zero
+=============================== ===============================================
 
 2. Outline and pins
 ===================

@@ -128,7 +128,7 @@ still to run.
 | `model/` | reference model |
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | ORFS settings, outline, floorplan, pins, power grid, scan scripts |
-| `scripts/` | own checks: floorplan and scan targets, SLVT share; layout picture |
+| `scripts/` | own checks: floorplan and scan targets, SLVT share, hand-off views; layout picture |
 | `signoff/` | sign-off configurations of both revisions and the locked limits |
 | `doc/` | specification, port and register interface, design review |
 | `runs/` | run table, run records, layout picture |
@@ -150,7 +150,9 @@ and the installed `signoff` command, which is the project's sign-off.
 | `make signoff` | the whole sign-off run on the final layout, then the project's own checks on it |
 | `make eco-rtl` | ECO revision's RTL: the patch in `eco/` applied to a copy of `rtl/` in `build/eco/rtl`, stopping on any hunk that does not apply |
 | `make eco-bench`, `make eco-mutants` | lock, design and testbench checks, then mutants and coverage, of the ECO revision's RTL |
-| `make views` | hand-off views: LEF abstract, Liberty for each corner, SPEF, netlist, SDC |
+| `make views` | hand-off views: GDS, LEF abstract, Liberty and SPEF for each corner, netlist, SDC for each mode |
+| `make check-views` | the views read back against the final database, and the same check failing on damaged copies |
+| `make revision-views`, `make revision-check-views` | the same for another revision's final database (`REVISION`, `REVISION_DB`) |
 | `make clocks` | clock insertion and skew at the registers and port registers of the final layout |
 | `make early` | sign-off constraint and tap checks on the placed database |
 | `make check-floorplan` | floorplan and scan targets, and the same check failing on damaged copies |

@@ -162,6 +162,7 @@ proc port_bits {port} {
   return $bits
 }
 
+set timing_views {}
 foreach corner $corners {
   set view ${design}_$corner.lib
   if {![present $view]} continue
@@ -174,6 +175,7 @@ foreach corner $corners {
     fail "$view has no library ${design}_$corner with cell $design"
     continue
   }
+  lappend timing_views $corner
 
   set found [dict create]
   set ports [$cell liberty_port_iterator]
@@ -246,15 +248,13 @@ proc clock_to_output {file} {
 }
 
 set delays [dict create]
-foreach corner $corners {
-  if {[present ${design}_$corner.lib]} {
-    dict set delays $corner [clock_to_output $directory/${design}_$corner.lib]
-  }
+foreach corner $timing_views {
+  dict set delays $corner [clock_to_output $directory/${design}_$corner.lib]
 }
-if {[dict size $delays] == 3} {
+if {[dict exists $delays slow]} {
   set compared 0
   dict for {name late} [dict get $delays slow] {
-    foreach corner {typical fast} {
+    foreach corner [lrange $timing_views 1 end] {
       if {![dict exists $delays $corner $name]} {
         fail "${design}_$corner.lib: no clock-to-output of $name to compare"
       } elseif {[set early [dict get $delays $corner $name]] >= $late} {
@@ -327,7 +327,11 @@ foreach {corner mode} $sessions {
     }
   }
   if {$status || !$completed} {
-    fail "OpenSTA session for $corner stopped at step '$step': [lrange [split $output \n] end-3 end]"
+    set errors [regexp -all -inline -line {^Error.*$} $output]
+    if {![llength $errors]} {
+      set errors [lrange [split $output \n] end-2 end]
+    }
+    fail "OpenSTA session for $corner stopped after step '$step': [lindex $errors 0]"
     continue
   }
   if {!$netlist_read} {

@@ -72,6 +72,8 @@ read_db $::env(DATABASE)
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 set die   [$block getDieArea]
+set die_left   [expr {[$die xMin] / double($dbu)}]
+set die_bottom [expr {[$die yMin] / double($dbu)}]
 set die_width  [expr {[$die dx] / double($dbu)}]
 set die_height [expr {[$die dy] / double($dbu)}]
 
@@ -231,7 +233,7 @@ proc clock_to_output {file} {
   set type ""
   set channel [open $file]
   while {[gets $channel line] >= 0} {
-    if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
+    if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin] || [regexp {^\s*timing\s*\(} $line]} {
       set type ""
     } elseif {[regexp {timing_type\s*:\s*(\w+)} $line -> type]} {
     } elseif {$type eq "rising_edge" && [regexp {^\s*cell_rise} $line]} {
@@ -376,7 +378,8 @@ for cell in layout.top_cells():
       if {$name ne $design} {
         fail "$design.gds: top cell $name"
       }
-      if {$left < -1e-3 || $bottom < -1e-3 || $right > $die_width + 1e-3 || $top > $die_height + 1e-3} {
+      if {$left < $die_left - 1e-3 || $bottom < $die_bottom - 1e-3 ||
+          $right > $die_left + $die_width + 1e-3 || $top > $die_bottom + $die_height + 1e-3} {
         fail "$design.gds: extent $left $bottom $right $top outside the die"
       }
       puts [format "$design.gds: top cell %s, extent %.3f x %.3f um" $name [expr {$right - $left}] [expr {$top - $bottom}]]

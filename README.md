@@ -102,8 +102,11 @@ still to run.
   are not exercised there.
 - The workload's cycles per track is an average over the steady state, not
   a check of every 17-cycle window.
-- The hand-off views (`make views`) have not been built from a routed
-  database.
+- The hand-off views (`make views`, `make check-views`) have not been built
+  from a routed database. They were built and checked on a placed database
+  and on one with a clock tree, both with placement estimates in place of
+  extraction. The placed one, which has no clock tree, fails the check
+  that the fast view's clock-to-output lies below the slow view's.
 - CI takes about 34 minutes against an aim of 20.
 - The ECO runs are not part of `make ci`.
 - The ECO run that writes `SKIP_MARKED` during an event relies on margins:

@@ -112,8 +112,11 @@ not been run yet.
   are not exercised there.
 - The workload's cycles per track is an average over the steady state, not
   a check of every 17-cycle window.
-- The hand-off views (`make views`) have not been built from a routed
-  database.
+- The hand-off views (`make views`, `make check-views`) have not been built
+  from a routed database. They were built and checked on a placed database
+  and on one with a clock tree, both with placement estimates in place of
+  extraction. The placed one, which has no clock tree, fails the check
+  that the fast view's clock-to-output lies below the slow view's.
 - CI takes about 34 minutes against an aim of 20.
 - The ECO runs are not part of `make ci`.
 - The ECO run that writes `SKIP_MARKED` during an event relies on margins:
@@ -138,7 +141,7 @@ not been run yet.
 | `model/` | reference model |
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | ORFS settings, outline, floorplan, pins, power grid, scan scripts |
-| `scripts/` | own checks: floorplan and scan targets, SLVT share; layout picture |
+| `scripts/` | own checks: floorplan and scan targets, SLVT share, hand-off views; layout picture |
 | `signoff/` | sign-off configurations of both revisions and the locked limits |
 | `doc/` | specification, port and register interface, design review |
 | `runs/` | run table, run records, layout picture |
@@ -162,7 +165,9 @@ and the installed `signoff` command, which is the project's sign-off.
 | `make eco-bench`, `make eco-mutants` | lock, design and testbench checks, then mutants and coverage, of the ECO revision's RTL |
 | `make eco-synth`, `make eco-layout` | ECO revision's synthesis netlist, then its final database, GDS, netlist and DEF in `build/muskrat_tf_eco` from the base's final database |
 | `make eco-scan-shift` | a shift through every scan chain of the ECO revision, with its failing copy |
-| `make views` | hand-off views: LEF abstract, Liberty for each corner, SPEF, netlist, SDC |
+| `make views` | hand-off views: GDS, LEF abstract, Liberty and SPEF for each corner, netlist, SDC for each mode |
+| `make check-views` | the views read back against the final database, and the same check failing on damaged copies |
+| `make revision-views`, `make revision-check-views` | the same for another revision's final database (`REVISION`, `REVISION_DB`) |
 | `make clocks` | clock insertion and skew at the registers and port registers of the final layout |
 | `make early` | sign-off constraint and tap checks on the placed database |
 | `make check-floorplan` | floorplan and scan targets, and the same check failing on damaged copies |

@@ -31,14 +31,13 @@ export SETUP_SLACK_MARGIN     = 0
 export HOLD_SLACK_MARGIN      = 5
 
 # Hold margin of the repair on global-route parasitics. In run r10 the worst
-# fast-corner hold moved from +4.5 ps at global route to -24.3 ps extracted
-# (SRAM write enables) and a scan input without a port buffer from +13.0 to
-# -24.1 ps at the slow corner; the worst setup moved the other way, +10.2 to
-# +55.4 ps, so the global-route estimate overstates data delay. 15 ps of
-# margin, with the SRAM clocks led further ahead of their launching
-# registers (flow/cts_repair.tcl), covers the 29 ps seen on the SRAM inputs,
-# and the ECO stage repairs what remains on extracted parasitics.
-export GRT_HOLD_SLACK_MARGIN  = 15
+# fast-corner hold moved from +4.5 ps at global route to -24.3 ps extracted,
+# on the SRAM write enables, which the SRAM clock lead of flow/cts_repair.tcl
+# now covers. A margin of 15 ps put 4,981 endpoints under repair in run r13,
+# at one endpoint and two buffers an iteration, and was stopped after 1,065
+# buffers. The remainder is repaired on extracted parasitics by the ECO
+# stage, and its correlation table (flow/correlation.tcl) sets this margin.
+export GRT_HOLD_SLACK_MARGIN  = 5
 
 # Run r10 left two pins over their capacitance limit after routing (25.22 fF
 # against 23.04 at the fast corner): repair works to 20% inside the limits.

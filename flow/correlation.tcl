@@ -13,23 +13,28 @@ proc correlation_slack {pin scene side} {
   if {![llength $path]} {
     return ""
   }
-  return [expr {[get_property [lindex $path 0] slack] * 1e12}]
+  return [get_property [lindex $path 0] slack]
 }
 
 proc correlation_pick {} {
   set picked {}
   foreach {scene side} {fast min slow max} {
+    set count 0
     foreach path [find_timing_paths -path_delay $side -scenes [sta::find_scene $scene] \
-                    -group_path_count 10 -endpoint_path_count 1 -sort_by_slack] {
+                    -group_path_count 40 -endpoint_path_count 1 -sort_by_slack] {
       set pin [get_property $path endpoint]
       if {[$pin is_top_level_port]} continue
-      lappend picked [get_full_name $pin]
+      set name [get_full_name $pin]
+      if {$name in $picked} continue
+      lappend picked $name
+      if {[incr count] == 10} break
     }
   }
-  return [lsort -unique $picked]
+  return $picked
 }
 
-# One line an endpoint: name, then setup and hold slack at each corner
+# One line an endpoint: name, then setup and hold slack at each corner, in
+# the SDC's unit (ps)
 proc correlation_write {file label endpoints} {
   set stream [open $file w]
   puts $stream "# $label: endpoint, then setup and hold slack (ps) at [join $::env(CORNERS) {, }]"

@@ -23,6 +23,13 @@ def reference(net):
     return net + " " if net.startswith("\\") else net
 
 
+def nets(connection):
+    # A bus pin connects a concatenation
+    if connection.startswith("{"):
+        return re.findall(r"\\\S+|[^\s,{}]+", connection)
+    return [connection] if connection else []
+
+
 def read_netlist_text(text):
     body = text[text.index(");") + 2:]
     instances = {}
@@ -191,6 +198,52 @@ def reduce(text, instances):
     return "\n".join(lines) + "\n", errors
 
 
+def complete(text, instances):
+    # Taps, fillers and decaps have no signal pin and no model, so they are
+    # left out. Every other cell stays, and each input must have a driver.
+    physical = {}
+    for name, (master, pins) in instances.items():
+        if not pins:
+            physical[master] = physical.get(master, 0) + 1
+    text = re.sub(r"^\s*[A-Za-z_][\w$]*\s+(?:\\\S+|[A-Za-z_][\w$]*)\s*\(\s*\)\s*;[ \t]*\n", "", text, flags=re.M)
+    for master, count in sorted(physical.items()):
+        print(f"complete: {count} {master} without signal pins left out")
+
+    drivers = {}
+    for name, (master, pins) in instances.items():
+        for pin, connection in pins.items():
+            if pin in OUTPUTS:
+                for net in nets(connection):
+                    drivers.setdefault(net, []).append(f"{name}.{pin}")
+
+    inputs = set()
+    for line in text.splitlines():
+        match = re.match(r"\s*input\s+(?:\[[^]]*\]\s*)?(.*?);", line)
+        if match:
+            inputs.update(name.strip() for name in match.group(1).split(","))
+
+    errors = []
+    undriven = {}
+    for name, (master, pins) in instances.items():
+        for pin, connection in pins.items():
+            if pin in OUTPUTS:
+                continue
+            if not connection:
+                errors.append(f"pin {name}.{pin} is not connected")
+            for net in nets(connection):
+                if net not in drivers and net.split("[")[0] not in inputs and not re.fullmatch(r"\d+'[bh][0-9a-fA-F]+", net):
+                    undriven.setdefault(net, []).append(f"{name}.{pin}")
+    for net, loads in sorted(undriven.items()):
+        errors.append(f"net {net} has no driver, read by {len(loads)} pins such as {sorted(loads)[0]}")
+    for net, sources in sorted(drivers.items()):
+        if len(sources) > 1:
+            errors.append(f"net {net} has {len(sources)} drivers, such as {sorted(sources)[0]}")
+
+    kept = len(instances) - sum(physical.values())
+    print(f"complete: {kept} of {len(instances)} cells kept")
+    return text, errors[:20] + ([f"{len(errors) - 20} more errors"] if len(errors) > 20 else [])
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("netlist")
@@ -198,6 +251,7 @@ def main():
     parser.add_argument("--cut", type=int, metavar="CHAIN", help="chain whose middle link is cut")
     parser.add_argument("--cut-netlist", help="netlist copy with the cut link")
     parser.add_argument("--reduce", help="netlist copy reduced to the scan and clock paths")
+    parser.add_argument("--complete", help="netlist copy with every logic cell, for simulation")
     arguments = parser.parse_args()
 
     text, instances = read_netlist(arguments.netlist)
@@ -229,6 +283,15 @@ def main():
         reduced, errors = reduce(text, instances)
         with open(arguments.reduce, "w") as handle:
             handle.write(reduced)
+        for error in errors:
+            print(f"error: {error}")
+        if errors:
+            return 1
+
+    if arguments.complete:
+        complete_text, errors = complete(text, instances)
+        with open(arguments.complete, "w") as handle:
+            handle.write(complete_text)
         for error in errors:
             print(f"error: {error}")
         if errors:

@@ -42,46 +42,102 @@ module scan_shift_tb;
   wire          apb_pready;
   wire          apb_pslverr;
 
+  logic         scan_en        = 1'b0;
+  logic         rst_n          = 1'b1;
+  logic [255:0] trk_in_tdata   = '0;
+  logic         trk_in_tuser   = 1'b0;
+  logic         trk_in_tlast   = 1'b0;
+  logic         trk_in_tvalid  = 1'b0;
+  logic [63:0]  hit_tdata      = '0;
+  logic [7:0]   hit_tkeep      = '0;
+  logic [1:0]   hit_tdest      = '0;
+  logic [10:0]  hit_tuser      = '0;
+  logic         hit_tlast      = 1'b0;
+  logic         hit_tvalid     = 1'b0;
+  logic         trk_out_tready = 1'b0;
+  logic         presetn        = 1'b1;
+  logic         apb_psel       = 1'b0;
+  logic         apb_penable    = 1'b0;
+  logic         apb_pwrite     = 1'b0;
+  logic [11:0]  apb_paddr      = '0;
+  logic [31:0]  apb_pwdata     = '0;
+
   muskrat_tf dut (
     .clk            (clk),
-    .rst_n          (1'b1),
-    .trk_in_tdata   (256'd0),
-    .trk_in_tuser   (1'b0),
-    .trk_in_tlast   (1'b0),
-    .trk_in_tvalid  (1'b0),
+    .rst_n          (rst_n),
+    .trk_in_tdata   (trk_in_tdata),
+    .trk_in_tuser   (trk_in_tuser),
+    .trk_in_tlast   (trk_in_tlast),
+    .trk_in_tvalid  (trk_in_tvalid),
     .trk_in_tready  (trk_in_tready),
-    .hit_tdata      (64'd0),
-    .hit_tkeep      (8'd0),
-    .hit_tdest      (2'd0),
-    .hit_tuser      (11'd0),
-    .hit_tlast      (1'b0),
-    .hit_tvalid     (1'b0),
+    .hit_tdata      (hit_tdata),
+    .hit_tkeep      (hit_tkeep),
+    .hit_tdest      (hit_tdest),
+    .hit_tuser      (hit_tuser),
+    .hit_tlast      (hit_tlast),
+    .hit_tvalid     (hit_tvalid),
     .hit_tready     (hit_tready),
     .trk_out_tdata  (trk_out_tdata),
     .trk_out_tuser  (trk_out_tuser),
     .trk_out_tlast  (trk_out_tlast),
     .trk_out_tvalid (trk_out_tvalid),
-    .trk_out_tready (1'b0),
+    .trk_out_tready (trk_out_tready),
     .pclk           (pclk),
-    .presetn        (1'b1),
-    .apb_psel       (1'b0),
-    .apb_penable    (1'b0),
-    .apb_pwrite     (1'b0),
-    .apb_paddr      (12'd0),
-    .apb_pwdata     (32'd0),
+    .presetn        (presetn),
+    .apb_psel       (apb_psel),
+    .apb_penable    (apb_penable),
+    .apb_pwrite     (apb_pwrite),
+    .apb_paddr      (apb_paddr),
+    .apb_pwdata     (apb_pwdata),
     .apb_prdata     (apb_prdata),
     .apb_pready     (apb_pready),
     .apb_pslverr    (apb_pslverr),
-    .scan_en        (1'b1),
+    .scan_en        (scan_en),
     .scan_in        (scan_in),
     .scan_out       (scan_out)
   );
 
   // ===========================================================================
+  // Shift mode
+  // ===========================================================================
+
+  // The shift mode holds scan_en alone, so every other input, both resets
+  // included, takes a random value after each falling edge of its clock.
+  // Any capture, reset or gated clock in the shift then spoils the pattern.
+  initial #100 scan_en = 1'b1;
+
+  always @(negedge clk) begin
+    rst_n          = 1'($urandom);
+    for (int word = 0; word < 8; word++) trk_in_tdata[32*word +: 32] = $urandom;
+    trk_in_tuser   = 1'($urandom);
+    trk_in_tlast   = 1'($urandom);
+    trk_in_tvalid  = 1'($urandom);
+    hit_tdata      = {$urandom, $urandom};
+    hit_tkeep      = 8'($urandom);
+    hit_tdest      = 2'($urandom);
+    hit_tuser      = 11'($urandom);
+    hit_tlast      = 1'($urandom);
+    hit_tvalid     = 1'($urandom);
+    trk_out_tready = 1'($urandom);
+  end
+
+  always @(negedge pclk) begin
+    presetn     = 1'($urandom);
+    apb_psel    = 1'($urandom);
+    apb_penable = 1'($urandom);
+    apb_pwrite  = 1'($urandom);
+    apb_paddr   = 12'($urandom);
+    apb_pwdata  = $urandom;
+  end
+
+  // ===========================================================================
   // Chain table
   // ===========================================================================
 
+  // Each chain is loaded and then unloaded whole, and at least CHECK bits
+  // are compared on a short chain.
   int length [CHAINS];
+  int unload [CHAINS];
   bit invert [CHAINS];
   int core_edges;
   int apb_edges;
@@ -93,15 +149,16 @@ module scan_shift_tb;
     for (int k = 0; k < CHAINS; k++) begin
       if (!$value$plusargs($sformatf("length%0d=%%d", k), flops) ||
           !$value$plusargs($sformatf("invert%0d=%%d", k), parity) ||
-          flops < 1 || flops + CHECK > DEPTH) begin
+          flops < 1 || 2 * flops > DEPTH || flops + CHECK > DEPTH) begin
         $display("SCAN-SHIFT FAIL: no usable +length%0d and +invert%0d", k, k);
         $finish;
       end
       length[k] = flops;
+      unload[k] = flops > CHECK ? flops : CHECK;
       invert[k] = parity[0];
-      if (k < CORE && length[k] + CHECK > core_edges) core_edges = length[k] + CHECK;
+      if (k < CORE && length[k] + unload[k] > core_edges) core_edges = length[k] + unload[k];
     end
-    apb_edges = length[CHAINS - 1] + CHECK;
+    apb_edges = length[CHAINS - 1] + unload[CHAINS - 1];
   end
 
   // ===========================================================================
@@ -154,7 +211,7 @@ module scan_shift_tb;
   // inverted once for each flop and inverter on the way.
   function automatic int mismatches(input int k, input int lag);
     int count = 0;
-    for (int m = lag - 1; m < lag - 1 + CHECK; m++)
+    for (int m = lag - 1; m < lag - 1 + unload[k]; m++)
       if (seen[k][m] !== (driven[k][m + 1 - lag] ^ invert[k])) count++;
     return count;
   endfunction
@@ -169,18 +226,18 @@ module scan_shift_tb;
     for (int k = 0; k < CHAINS; k++) begin
       errors = mismatches(k, length[k]);
       if (errors == 0) begin
-        $display("chain %2d: %0d bits out after %0d edges", k, CHECK, length[k]);
+        $display("chain %2d: %0d bits out after %0d edges", k, unload[k], length[k]);
       end else begin
         found = 0;
-        for (int lag = 1; lag <= (k < CORE ? core_edges : apb_edges) - CHECK && found == 0; lag++)
+        for (int lag = 1; lag <= (k < CORE ? core_edges : apb_edges) - unload[k] && found == 0; lag++)
           if (mismatches(k, lag) == 0) found = lag;
         failed++;
         if (found != 0)
           $display("chain %2d: %0d of %0d bits wrong after %0d edges, pattern seen after %0d",
-                   k, errors, CHECK, length[k], found);
+                   k, errors, unload[k], length[k], found);
         else
           $display("chain %2d: %0d of %0d bits wrong after %0d edges, pattern never seen",
-                   k, errors, CHECK, length[k]);
+                   k, errors, unload[k], length[k]);
       end
     end
     if (failed == 0) $display("SCAN-SHIFT PASS");

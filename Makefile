@@ -260,7 +260,7 @@ clean:
 CONFIG   = signoff/muskrat_tf.toml
 OPENROAD = openroad -exit -no_init -threads 4
 
-.PHONY: bench mutants early check-floorplan vt-share four-state scan-shift ci signoff
+.PHONY: bench mutants early check-floorplan vt-share four-state scan-shift scan-shift-full ci signoff
 
 # Testbench on the RTL, then mutants and coverage, each in its own folder
 bench:
@@ -312,6 +312,17 @@ scan-shift: place
 	if tests/scan_shift/run $(CHECK_DB) --cut 7 --work $(BUILD)/scan_shift_bad > $(BUILD)/scan_shift_bad.log 2>&1; then \
 	    echo "scan_shift passed with chain 7 cut"; exit 1; \
 	fi
+	grep -q '^SCAN-SHIFT FAIL: 1 of 17 chains' $(BUILD)/scan_shift_bad.log
+
+# The same on every cell of the netlist, which takes minutes and so runs in
+# the sign-off target only
+scan-shift-full: place
+	tests/scan_shift/run $(CHECK_DB) --full --work $(BUILD)/scan_shift_full
+	if tests/scan_shift/run $(CHECK_DB) --full --cut 7 --work $(BUILD)/scan_shift_full_bad \
+	    > $(BUILD)/scan_shift_full_bad.log 2>&1; then \
+	    echo "scan_shift passed the full netlist with chain 7 cut"; exit 1; \
+	fi
+	grep -q '^SCAN-SHIFT FAIL: 1 of 17 chains' $(BUILD)/scan_shift_full_bad.log
 
 ci:
 	$(MAKE) -j 4 bench mutants four-state place
@@ -322,7 +333,7 @@ signoff: final
 	status=0; \
 	signoff run $(CONFIG) -j 8 --out $(BUILD)/signoff/muskrat_tf || status=1; \
 	$(MAKE) -k check-floorplan four-state clocks || status=1; \
-	$(MAKE) -k vt-share scan-shift CHECK_DB=$(VIEWS)/final.odb || status=1; \
+	$(MAKE) -k vt-share scan-shift scan-shift-full CHECK_DB=$(VIEWS)/final.odb || status=1; \
 	exit $$status
 
 # ------------------------------------------------------------------------------

@@ -102,3 +102,7 @@ and one on ``pclk`` from ``scan_in[16]`` to ``scan_out[16]``. Every stage
 inverts, so a chain of odd length inverts the pattern. The chain lengths of
 each build are printed by the floorplan check and by the scan shift
 simulation.
+
+Shifting needs only ``scan_en`` held high. Every other input, ``rst_n`` and
+``presetn`` included, may take any value during the shift, because no flop
+captures, resets or loses its clock while ``scan_en`` is high.

@@ -107,9 +107,12 @@ not been run yet.
   clock tree and global route only.
 - Two mutants survive that no input allowed by the interface can show
   (runs/r08).
-- The scan shift simulation runs on the netlist reduced to its scan and
-  clock paths, with clock-gate enables tied low, so the gates' enable paths
-  are not exercised there.
+- CI runs the scan shift on the placed netlist reduced to its scan and
+  clock paths, with clock-gate enables tied low (about 2.5 minutes for the
+  pass and its failing copy each). The run on every cell of the netlist,
+  with the other inputs random, takes about 6 minutes for each and is run
+  only by the sign-off target. Both simulations have zero delay, so they
+  show the chains' order and function, not their hold timing.
 - The workload's cycles per track is an average over the steady state, not
   a check of every 17-cycle window.
 - The hand-off views (`make views`, `make check-views`) have not been built
@@ -173,6 +176,7 @@ and the installed `signoff` command, which is the project's sign-off.
 | `make check-floorplan` | floorplan and scan targets, and the same check failing on damaged copies |
 | `make vt-share` | SLVT share of the placed cells, and the same check failing at a 10% limit |
 | `make four-state`, `make scan-shift` | clock gate model and reset check in four-state simulation, and a shift through every scan chain of the placed netlist, each with its failing copy |
+| `make scan-shift-full` | the same shift through every cell of the netlist, with Liberty models of the cells and the SRAM models, and its failing copy; part of `make signoff` |
 | `make picture DATABASE=... OUT=...` | picture of a placed or routed database: macros, cells coloured by unit, pins |
 | `make ci` | all of the above, as CI runs it |
 

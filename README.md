@@ -108,11 +108,11 @@ not been run yet.
 - Two mutants survive that no input allowed by the interface can show
   (runs/r08).
 - CI runs the scan shift on the placed netlist reduced to its scan and
-  clock paths, with clock-gate enables tied low (about 2.5 minutes for the
-  pass and its failing copy each). The run on every cell of the netlist,
-  with the other inputs random, takes about 6 minutes for each and is run
-  only by the sign-off target. Both simulations have zero delay, so they
-  show the chains' order and function, not their hold timing.
+  clock paths, with clock-gate enables tied low (about 2 minutes each for
+  the pass and its failing copy in Icarus). The run on every cell of the
+  netlist, with the other inputs random, takes about 6 minutes each and is
+  run only by the sign-off target. Both simulations have zero delay, so
+  they show the chains' order and function, not their hold timing.
 - The workload's cycles per track is an average over the steady state, not
   a check of every 17-cycle window.
 - The hand-off views (`make views`, `make check-views`) have not been built

@@ -173,6 +173,24 @@ clocks: $(STAMPS)/final.$(FINAL_DIGEST)
 	grep -q "^CLOCK REPORT FAIL" $(LOGS)/7_clock_skew_bad.log
 	grep -q "^CLOCK REPORT PASS" $(LOGS)/7_clock_skew.log
 
+# Clock skew by branch and hold buffers by class, on the database after the
+# tree unless DATABASE names another. The second run bypasses one hold
+# buffer and must fail. The report is serial STA queries, so it takes two
+# threads only.
+HOLD_DB = $(if $(filter command line environment,$(origin DATABASE)),$(DATABASE),$(VIEWS)/cts.odb)
+
+.PHONY: hold-classes
+
+hold-classes:
+	rm -f $(LOGS)/4_hold_classes.log $(LOGS)/4_hold_classes_bad.log
+	-$(BACKEND) run NUM_CORES=2 RUN_SCRIPT=scripts/hold_classes.tcl RUN_LOG_NAME_STEM=4_hold_classes \
+	  DATABASE=$(abspath $(HOLD_DB))
+	-$(BACKEND) run NUM_CORES=2 RUN_SCRIPT=scripts/hold_classes.tcl RUN_LOG_NAME_STEM=4_hold_classes_bad \
+	  DATABASE=$(abspath $(HOLD_DB)) BREAK=bypass > /dev/null 2>&1
+	grep -q "^unclassified buffer:" $(LOGS)/4_hold_classes_bad.log
+	grep -q "^HOLD CLASSES FAIL" $(LOGS)/4_hold_classes_bad.log
+	grep -q "^HOLD CLASSES PASS" $(LOGS)/4_hold_classes.log
+
 # Picture of a placed or routed database: macros, cells by unit and pins
 PYTHON_EXE ?= python3
 DATABASE   ?= $(VIEWS)/routed.odb

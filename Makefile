@@ -83,7 +83,7 @@ BACKEND  = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=f
 
 CTS_INPUTS   = flow/backend.mk flow/cts_prepare.tcl flow/cts_repair.tcl flow/port_registers.tcl flow/clock_sinks.tcl \
                flow/grt_layers.tcl flow/grt_repair.tcl flow/timing_summary.tcl flow/correlation.tcl
-ECO_INPUTS   = flow/eco.tcl
+ECO_INPUTS   = flow/eco.tcl flow/eco_route.tcl
 FINAL_INPUTS = flow/final_timing.tcl
 VIEWS_INPUTS = flow/views.tcl constraints/shift.sdc
 
@@ -412,7 +412,7 @@ ECO_BACKEND = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFI
               WORK_HOME=$(ECO_WORK) FLOW_VARIANT=eco NUM_CORES=$(ECO_CORES) DONT_USE_CELLS='$(DONT_USE)' \
               VERILOG_FILES='$(ECO_VERILOG)'
 
-ECO_LAYOUT_INPUTS = flow/eco_revision.tcl flow/clock_sinks.tcl eco/patch_cells.py
+ECO_LAYOUT_INPUTS = flow/eco_revision.tcl flow/eco_route.tcl flow/clock_sinks.tcl eco/patch_cells.py
 
 ECO_SYNTH_DIGEST  := $(call digest,$(SYNTH_DIGEST),$(ECO_PATCH))
 ECO_LAYOUT_DIGEST := $(call digest_code,$(ECO_SYNTH_DIGEST) $(FINAL_DIGEST),$(ECO_LAYOUT_INPUTS))

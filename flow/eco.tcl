@@ -144,11 +144,8 @@ global_route -end_incremental \
 # Routing and fill
 # ------------------------------------------------------------------------------
 
-detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt \
-  -output_maze $::env(RESULTS_DIR)/maze_eco.log -verbose 1
-if {![design_is_routed]} {
-  error "eco: nets left unrouted"
-}
+source [file join [file dirname [info script]] eco_route.tcl]
+eco_detailed_route $::env(REPORTS_DIR)/5_4_eco_drc.rpt $::env(RESULTS_DIR)/maze_eco.log
 
 filler_placement $::env(FILL_CELLS)
 global_connect

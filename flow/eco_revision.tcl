@@ -401,34 +401,8 @@ puts "ECO revision: [dict size $rewire] nets to route again"
 global_route -end_incremental \
   -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_revision.rpt
 
-# The router can stop with DRT-1231 on a pin of a net that was not touched,
-# next to the new cells. That net's wire is removed as well and the route
-# is run again.
-set attempts 0
-while {true} {
-  utl::teeStringBegin
-  set failed [catch {
-    detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_revision_drc.rpt \
-      -output_maze $::env(RESULTS_DIR)/maze_eco_revision.log -verbose 1
-  } message]
-  set log [utl::teeStringEnd]
-  if {!$failed} break
-  set pins [regexp -all -inline {Pin (\S+) does not have access point} $log]
-  if {$message ne "DRT-1231" || ![llength $pins] || [incr attempts] > 3} {
-    error $message
-  }
-  foreach {line pin} $pins {
-    set inst [$block findInst [file dirname $pin]]
-    set net  [[$inst findITerm [file tail $pin]] getNet]
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    puts "ECO revision: no access to $pin, wires of [$net getName] removed"
-  }
-}
-if {![design_is_routed]} {
-  error "eco_revision: nets left unrouted"
-}
+source [file join [file dirname [info script]] eco_route.tcl]
+eco_detailed_route $::env(REPORTS_DIR)/6_0_eco_revision_drc.rpt $::env(RESULTS_DIR)/maze_eco_revision.log
 
 filler_placement $::env(FILL_CELLS)
 global_connect

@@ -52,22 +52,42 @@ Ports                           Arcs absent and reason
 2. Outline and pins
 ===================
 
-The die is 291.33 um square with a core of 289.17 um square. Tracks enter
-on the west edge and leave on the east edge, both on M4 over the band above
-the macro row, hits enter on the north edge on M5, and APB, scan, resets and
-clocks are on the south edge on M5 with ``clk`` at the centre. Neighbouring
-instances should abut west to east in the direction of the track flow.
+The die is 291.33 um square with a core of 289.17 um square inside a
+1.08 um margin. Every signal pin is on the die edge, spread evenly over the
+span given in the table. The track pins face each other across the block,
+so neighbouring instances should abut west to east in the direction of the
+track flow.
+
+============================================ ====== ===== ==================================
+Ports                                        Edge   Layer Span
+============================================ ====== ===== ==================================
+``trk_in_*``                                 west   M4    band above the macro row
+``trk_out_*``                                east   M4    band above the macro row
+``hit_*``                                    north  M5    20% to 80% of the core width
+``clk``, ``rst_n``                           south  M5    centre, ``rst_n`` 2 um east
+``pclk``, ``presetn``, ``apb_*``             south  M5    10% of the width to 4 um west of centre
+``scan_en``, ``scan_in[16:0]``,              south  M5    6 um east of centre to 80%
+``scan_out[16:0]``
+============================================ ====== ===== ==================================
+
+Every signal port meets one buffer inside the block (a tie cell on the
+constant outputs ``trk_out_tdata[191:169]``), so the chip sees one buffer
+input or output on each pin.
 
 3. Power
 ========
 
-The block's supply pins are its M7 straps, ``VDD`` and ``VSS``, and the
-chip's M8 and M9 grid must connect to them from above. The block routes
-signals on M2 to M7 and leaves M8 and M9 free. The static IR drop within
-the block is held to 3% of each rail with 3 mW for each 2048x39 macro and
-1.5 mW for each 256x64 macro on top of the workload's power. The chip grid's
-own drop adds to the block's, so the chip must budget its share so that the
-sum stays within the chip's limit.
+The block has one supply, ``VDD`` and ``VSS`` at 0.7 V. Its pins are the
+M7 straps, 0.544 um wide at a pitch of 10.8 um, running north to south over
+the whole core, with M6 (0.288 um, 5.4 um pitch) and M5 (0.12 um) below and
+the M1 and M2 rails along the rows. The SRAMs are joined by their own M5
+straps at 2.7 um. The block routes signals on M2 to M7 and leaves M8 and M9
+to the chip, whose grid must drop vias onto the M7 straps along their
+length.
+
+The block was analysed with its M7 straps held at the supply, so its own
+static drop is what the chip must add to the drop of its grid down to M7.
+The figures of the last run are in section 8.
 
 4. Clocks and resets
 ====================
@@ -75,11 +95,40 @@ sum stays within the chip's limit.
 ``clk`` runs at 962 MHz and ``pclk`` at 100 MHz, asynchronous to each other.
 Both run at 100 MHz in scan shift with ``scan_en`` high. The block's clock
 tree starts at the ``clk`` pin, so the chip's tree must deliver a balanced
-edge to that pin and account for the block's insertion delay from the timing
-view. ``rst_n`` and ``presetn`` are synchronized inside the block for both
-edges and must be held low for at least four cycles of their clock.
+edge to that pin and allow for the block's insertion delay, which the timing
+views give as the arcs' clock latency (section 8).
 
-5. Port timing
+Each reset is synchronized inside the block for its assertion and release
+and must be held low for at least four cycles of its clock. The reset
+sequence after power-up is:
+
+1. Both clocks running, ``rst_n`` and ``presetn`` low for at least four
+   cycles of their clocks.
+2. ``presetn`` and ``rst_n`` released in either order. The core leaves
+   reset four ``clk`` cycles after ``rst_n`` rises and opens its ports one
+   cycle later, and the APB side answers two ``pclk`` cycles after
+   ``presetn`` rises.
+3. The configuration is written over APB, then ``CTRL.RUN`` is set.
+4. Each source sends an empty event first, because each input stream is
+   discarded up to its first event end after a core reset.
+
+A core reset alone (``rst_n``) keeps the SRAM contents and leaves the APB
+side answering with ``apb_pslverr`` while the core is in reset. An APB reset
+alone (``presetn``) keeps the core running with its configuration.
+
+5. Registers and the hit marker
+===============================
+
+The register map is given in *Muskrat-TF port and register interface*,
+section 4.2. ``CTRL`` holds ``RUN`` in bit 0 and, in the ECO revision,
+``SKIP_MARKED`` in bit 1, which the base revision reads as 0. Bit 15 of
+each 16-bit hit is the split-cluster marker. The base revision ignores it.
+The ECO revision, with ``SKIP_MARKED`` set, leaves marked hits out of the
+nearest-hit choice and samples the bit at the start of each event, as the
+interface document's section 6 describes. The two revisions have the same
+pins, outline and port timing.
+
+6. Port timing
 ==============
 
 The port budgets below count from the mean clock arrival at the block's
@@ -94,7 +143,7 @@ Ports                                           Outside    Inside
 ``apb_*``, each way                             4.0 ns     5.97 ns
 =============================================== ========== ==========
 
-6. Scan
+7. Scan
 =======
 
 Sixteen chains run on ``clk`` from ``scan_in[15:0]`` to ``scan_out[15:0]``

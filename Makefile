@@ -306,14 +306,15 @@ check-floorplan: place
 # SLVT share and scan shift read the placed database in CI, and the final
 # one in the sign-off target.
 CHECK_DB ?= $(VIEWS)/placed.odb
+CHECK_TAG ?=
 
 # The second run holds the same cells to a limit of 10%, and must fail.
 vt-share: place
 	DATABASE=$(CHECK_DB) $(OPENROAD) scripts/vt_share.tcl
-	if DATABASE=$(CHECK_DB) LIMIT_PCT=10 $(OPENROAD) scripts/vt_share.tcl > $(BUILD)/vt_share_bad.log 2>&1; then \
+	if DATABASE=$(CHECK_DB) LIMIT_PCT=10 $(OPENROAD) scripts/vt_share.tcl > $(BUILD)/vt_share_bad$(CHECK_TAG).log 2>&1; then \
 	    echo "vt_share passed a limit of 10%"; exit 1; \
 	fi
-	grep -q "VT SHARE FAIL" $(BUILD)/vt_share_bad.log
+	grep -q "VT SHARE FAIL" $(BUILD)/vt_share_bad$(CHECK_TAG).log
 
 # No control output unknown after either reset, in Icarus, and the same run
 # failing with one reset removed
@@ -335,23 +336,39 @@ scan-shift: place
 # The same on every cell of the netlist, which takes minutes and so runs in
 # the sign-off target only
 scan-shift-full: place
-	tests/scan_shift/run $(CHECK_DB) --full --work $(BUILD)/scan_shift_full
-	if tests/scan_shift/run $(CHECK_DB) --full --cut 7 --work $(BUILD)/scan_shift_full_bad \
-	    > $(BUILD)/scan_shift_full_bad.log 2>&1; then \
+	tests/scan_shift/run $(CHECK_DB) --full --work $(BUILD)/scan_shift_full$(CHECK_TAG)
+	if tests/scan_shift/run $(CHECK_DB) --full --cut 7 --work $(BUILD)/scan_shift_full_bad$(CHECK_TAG) \
+	    > $(BUILD)/scan_shift_full_bad$(CHECK_TAG).log 2>&1; then \
 	    echo "scan_shift passed the full netlist with chain 7 cut"; exit 1; \
 	fi
-	grep -q '^SCAN-SHIFT FAIL: 1 of 17 chains' $(BUILD)/scan_shift_full_bad.log
+	grep -q '^SCAN-SHIFT FAIL: 1 of 17 chains' $(BUILD)/scan_shift_full_bad$(CHECK_TAG).log
 
 ci:
 	$(MAKE) -j 4 bench mutants four-state place
 	$(MAKE) early check-floorplan vt-share scan-shift
 
-# Whole sign-off run on the final layout, then the project's own checks
-signoff: final
+# Whole sign-off run on each revision's final layout, then the project's own
+# checks on it
+.PHONY: signoff-base signoff-eco
+
+signoff:
+	status=0; \
+	$(MAKE) signoff-base || status=1; \
+	$(MAKE) signoff-eco || status=1; \
+	exit $$status
+
+signoff-base: final
 	status=0; \
 	signoff run $(CONFIG) -j 8 --out $(BUILD)/signoff/muskrat_tf || status=1; \
 	$(MAKE) -k check-floorplan four-state clocks || status=1; \
 	$(MAKE) -k vt-share scan-shift scan-shift-full CHECK_DB=$(VIEWS)/final.odb || status=1; \
+	exit $$status
+
+signoff-eco: eco-layout
+	status=0; \
+	signoff run $(ECO_CONFIG) -j 8 --out $(BUILD)/signoff/muskrat_tf_eco || status=1; \
+	$(MAKE) -k eco-scan-shift || status=1; \
+	$(MAKE) -k vt-share scan-shift-full CHECK_DB=$(ECO_VIEWS)/final.odb CHECK_TAG=_eco || status=1; \
 	exit $$status
 
 # ------------------------------------------------------------------------------

@@ -587,13 +587,8 @@ corner, hierarchy kept) gave 76,434 logic cells with 16 lanes and 61,601
 with 8. Eight lanes are the nearer to the planned 52,000, so ``FIT_LANES``
 is 8 and the block takes one track every 34 cycles. Neither count is near
 the plan, so the planned size is corrected to the measured 61,600 logic
-cells. Hold buffers, budgeted at about 3,300, come on top. The first clock
-trees needed 12,373 to 13,659 (runs r07 and r09), most of them on scan links
-between clock branches, which the budget did not foresee. Stitching each
-branch on its own (section 5.2) brought the count to 5,278 at the same
-placement, still 1.6 times the budget, now mostly on functional paths
-between branches and from input ports. The table gives the measured
-count of each unit at 8 lanes beside the plan.
+cells. Hold buffers come on top. The table gives the measured count of each
+unit at 8 lanes beside the plan.
 
 =================================================== ========= ===========
 Unit                                                Planned   Synthesized
@@ -611,6 +606,34 @@ total, with 2 cells at the top                      52,000    61,601
 
 Clock gates are counted in their units, and scan flip-flops replace plain
 ones after synthesis, so the last row holds only the reset synchronizers.
+
+The plan budgeted about 3,300 hold buffers. The first clock trees needed
+12,373 to 13,659 (runs r07 and r09), most of them on scan links between
+clock branches, which the budget did not foresee. With each branch stitched
+on its own (section 5.2) and the SRAM clocks led 50 ps ahead of their
+launching registers, the tree of run r13 needed 4,468. The budget is
+therefore derived again from the classes that remain, as measured on that
+tree at the fast corner.
+
+========================================= ======== ==========================
+Class                                     Buffers  Cause
+========================================= ======== ==========================
+functional paths between clock branches   2,055    62 ps spread of branch means
+                                                   at SS, 30 ps at FF
+inputs with a minimum delay of 0          1,776    registers clocked after the
+                                                   mean arrival that the port
+                                                   budgets count from
+SRAM inputs                               339      50 ps hold at every corner
+scan links                                297      one link in 40 crosses a
+                                                   branch or sees the spread
+other                                     1
+========================================= ======== ==========================
+
+The budget is 4,500 buffers after the tree and 1,000 more for the repairs
+after global and detailed routing, 5,500 in all (about 7% of the cells).
+The input class falls only if the chip guarantees a minimum input delay,
+and the branch class only with a tree that balances gated branches against
+the free tree more closely than the stock builder does.
 At 16 lanes the fit comes to about 32,800 cells. The 12,292 flip-flops are
 the largest single share, led by the loader's 1,280 slot counts, the
 duplicate entries and the record registers between units.

@@ -351,6 +351,10 @@ ci:
 # checks on it
 .PHONY: signoff-base signoff-eco
 
+# SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the
+# figures
+SIGNOFF_ARGS ?=
+
 signoff:
 	status=0; \
 	$(MAKE) signoff-base || status=1; \
@@ -359,14 +363,14 @@ signoff:
 
 signoff-base: final
 	status=0; \
-	signoff run $(CONFIG) -j 8 --out $(BUILD)/signoff/muskrat_tf || status=1; \
+	signoff run $(CONFIG) -j 8 $(SIGNOFF_ARGS) --out $(BUILD)/signoff/muskrat_tf || status=1; \
 	$(MAKE) -k check-floorplan four-state clocks || status=1; \
 	$(MAKE) -k vt-share scan-shift scan-shift-full CHECK_DB=$(VIEWS)/final.odb || status=1; \
 	exit $$status
 
 signoff-eco: eco-layout
 	status=0; \
-	signoff run $(ECO_CONFIG) -j 8 --out $(BUILD)/signoff/muskrat_tf_eco || status=1; \
+	signoff run $(ECO_CONFIG) -j 8 $(SIGNOFF_ARGS) --out $(BUILD)/signoff/muskrat_tf_eco || status=1; \
 	$(MAKE) -k eco-scan-shift || status=1; \
 	$(MAKE) -k vt-share scan-shift-full CHECK_DB=$(ECO_VIEWS)/final.odb CHECK_TAG=_eco || status=1; \
 	exit $$status

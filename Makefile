@@ -83,7 +83,7 @@ BACKEND  = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=f
 
 CTS_INPUTS   = flow/backend.mk flow/cts_prepare.tcl flow/cts_repair.tcl flow/port_registers.tcl flow/clock_sinks.tcl \
                flow/grt_layers.tcl flow/grt_repair.tcl flow/timing_summary.tcl flow/correlation.tcl
-ECO_INPUTS   = flow/eco.tcl flow/eco_route.tcl
+ECO_INPUTS   = flow/eco.tcl
 FINAL_INPUTS = flow/final_timing.tcl
 VIEWS_INPUTS = flow/views.tcl constraints/shift.sdc
 
@@ -130,6 +130,14 @@ $(STAMPS)/eco.$(ECO_DIGEST): $(STAMPS)/route.$(CTS_DIGEST)
 	grep -q '^ECO complete' $(WORK)/logs/asap7/muskrat_tf/base/5_4_eco.log
 	cp $(RESULTS)/5_route.odb $(VIEWS)/eco.odb
 	touch $@
+
+# Trial of a repair on the extracted routed database, with unchanged cells
+# locked and only the changed nets routed again. Its result is not used.
+.PHONY: eco-repair-trial
+
+eco-repair-trial: $(STAMPS)/route.$(CTS_DIGEST)
+	-$(BACKEND) run RUN_SCRIPT=flow/eco_repair.tcl RUN_LOG_NAME_STEM=5_4_eco_repair
+	grep -q '^ECO complete' $(WORK)/logs/asap7/muskrat_tf/base/5_4_eco_repair.log
 
 final: $(STAMPS)/final.$(FINAL_DIGEST)
 

@@ -174,3 +174,55 @@ however, moved from +4.7 ps to -29.1 ps at the fast corner and to -30.3 ps
 at the slow one, on endpoints that global route had not placed among its
 worst (the first being the scan input of ``u_fit/chip_enable[2]``), so the
 hold error is not a uniform offset that a larger margin would cover.
+
+6. Repair on the routed database
+================================
+
+The ECO stage as committed at a739078 read the routed database, extracted
+it and found the hold misses below. It repaired them with 30 buffers
+(``repair_timing -hold``, margin 5 ps), locked every unchanged cell while
+the 243 new or changed cells were legalized (largest move 2.4 um), and
+removed the wires of the 484 nets on changed pins only. The router then
+took every net's guide again, as in run r10, on top of the kept wires:
+
+.. code-block:: text
+
+   ECO: 243 instances new, moved or resized; 484 nets to route again
+       Completing 10% with 0 violations.
+       Completing 20% with 504318 violations.
+       Completing 30% with 597640 violations.
+       elapsed time = 00:14:32, memory = 31096.96 (MB).
+
+The stage was stopped. Locking the cells, which r10 did not do, changed
+nothing, so the cause is the router's handling of a routed database in
+this OpenROAD (every net gets a guide from the new global route, and the
+first iteration routes them all), not the placement. The stage now records
+the extracted timing, the correlation endpoints and the worst hold paths,
+and passes the routed database to the final stage (commit 81cadf8). The
+repair is kept as ``make eco-repair-trial``. The hold misses therefore
+stand in this run.
+
+=========================================== ========== ========== =========
+Extracted, flow SDC                         Setup (ps) Hold (ps)  Hold TNS
+=========================================== ========== ========== =========
+slow corner                                 +78.2      -30.3      -53.4
+fast corner                                 +269.8     -29.1      -213.8
+=========================================== ========== ========== =========
+
+The worst hold endpoints at the fast corner, from the stage's report:
+
+.. code-block:: text
+
+   u_fit/chip_enable[2]$_SDFF_PP0_/SI   325.44  296.33  -29.11 (VIOLATED)
+   u_fit/chip_enable[0]$_SDFF_PP0_/D    388.61  365.01  -23.61 (VIOLATED)
+   u_fit/u_fit_mem0/u_macro/we_in       375.36  356.45  -18.92 (VIOLATED)
+   u_fit/u_fit_mem1/u_macro/we_in       370.87  355.07  -15.80 (VIOLATED)
+   u_extrapolator/write_data[37]$_DFFE_PP_/D  390.01  378.20  -11.81 (VIOLATED)
+   u_fit/track_base[0]$_DFF_P_/D        363.35  352.42  -10.94 (VIOLATED)
+
+The fit SRAM write enables improved from -24.3 ps (r10) to -18.9 ps with
+the larger SRAM clock lead. The SRAMs' clocks come through a buffer pair
+over a wire of up to 233 um, whose delay the placement and global-route
+estimates place differently from extraction, so the SRAM class and the
+fit's enable registers around it move most between global route and
+extraction.

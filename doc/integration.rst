@@ -155,3 +155,27 @@ simulation.
 Shifting needs only ``scan_en`` held high. Every other input, ``rst_n`` and
 ``presetn`` included, may take any value during the shift, because no flop
 captures, resets or loses its clock while ``scan_en`` is high.
+
+8. Figures of the last run
+==========================
+
+The figures below are those of run r13, read from its final database, its
+hand-off views and its sign-off run. The SRAM macros have a typical timing
+view only, which the constraints derate by 10% at the slow and fast
+corners, and their power is the stated 3 mW and 1.5 mW a macro, so every
+figure that passes through an SRAM (its setup and hold, the power and the
+IR drop) is an estimate.
+
+============================================ ========== ========== ==========
+Figure                                       Slow       Typical    Fast
+============================================ ========== ========== ==========
+``clk`` insertion delay, mean of registers   430 ps     --         268 ps
+``clk`` skew at the registers                165 ps     --         126 ps
+clock-to-output, ``trk_out_tvalid``          730 ps     570 ps     477 ps
+hold requirement, ``trk_in_tvalid``          333 ps     250 ps     203 ps
+setup requirement, ``trk_in_tvalid``         -97 ps     -87 ps     -81 ps
+============================================ ========== ========== ==========
+
+The timing-view figures include the block's clock insertion delay, since
+the views are referred to the ``clk`` pin. A negative setup requirement
+means that the data may arrive after the edge at the pin.

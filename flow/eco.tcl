@@ -14,6 +14,11 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_route.sdc
 set_propagated_clock [all_clocks]
 
+# Written before extraction, which drops the router's patches: the database
+# written after it in run r13 lost them, and sign-off found 37,000 minimum-
+# area and 3,300 corner-spacing markers and 20 M2 shapes missing from the GDS.
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+
 # Extracted parasitics, read once for each corner
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
@@ -38,5 +43,4 @@ foreach corner $::env(CORNERS) {
     -endpoint_path_count 1 -format end > $::env(REPORTS_DIR)/5_4_hold_$corner.rpt
 }
 
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
 puts "ECO complete"

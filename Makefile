@@ -135,7 +135,7 @@ $(STAMPS)/eco.$(ECO_DIGEST): $(STAMPS)/route.$(CTS_DIGEST)
 # locked and only the changed nets routed again. Its result is not used.
 .PHONY: eco-repair-trial
 
-eco-repair-trial: $(STAMPS)/route.$(CTS_DIGEST)
+eco-repair-trial: $(STAMPS)/eco.$(ECO_DIGEST)
 	-$(BACKEND) run RUN_SCRIPT=flow/eco_repair.tcl RUN_LOG_NAME_STEM=5_4_eco_repair
 	grep -q '^ECO complete' $(WORK)/logs/asap7/muskrat_tf/base/5_4_eco_repair.log
 

@@ -51,8 +51,12 @@ proc net_state {} {
   return $state
 }
 
+# The ECO stage's extraction is read from its file, because extracting in
+# this session would drop the router's patches before the route.
 define_process_corner -ext_model_index 0 X
-read_extracted 5_4_eco_repair_before
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco.spef
+}
 puts "ECO: timing of the routed database"
 source $summary
 
@@ -150,11 +154,11 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 
+orfs_write_db $::env(RESULTS_DIR)/5_4_eco_repair.odb
+
 read_extracted 5_4_eco_repair_after
 puts "ECO: timing after repair and routing"
 source $summary
 puts "ECO: capacitance violations [sta::max_capacitance_violation_count],\
  slew violations [sta::max_slew_violation_count]"
-
-orfs_write_db $::env(RESULTS_DIR)/5_4_eco_repair.odb
 puts "ECO complete"

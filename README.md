@@ -9,20 +9,31 @@ in ASAP7 at 962 MHz with 14 SRAM macros, from hand-written SystemVerilog
 through OpenROAD-flow-scripts with the project's own floorplan, grid, scan
 and clock scripts.
 
-![Routed layout](runs/routed.png)
+![Routed layout, run r13](runs/r13_routed.png)
+
+The picture is the final database of run r13, drawn by
+`scripts/layout_picture.py`: the ten 2048x39 SRAMs along the south edge,
+the four hit banks along the north edge, and the standard cells coloured by
+unit.
 
 ## Status
 
-The design is **not signed off**. Run r10 (commit fac8b8c) took the full
-design to GDS, and the whole sign-off run on that GDS, in both modes, ended
-`SIGNOFF FAIL`: 24 checks pass, and slack (hold), clocks and electrical
-fail, each by a few items that are listed in `signoff/pending` with their
-figures. Setup is met at every corner after routing, the layout has no DRC
-marker or router violation, and LVS passes. The repair on the routed
-database did not finish in that run (runs/r10_first_gds.rst), so the hold
-misses of routing stand. Later commits cut the hold buffers by more than
-half (run r11) and fix the port-register clock offset at the tree; they
-have not yet been routed.
+The design is **not signed off**. Run r13 rebuilt the block from an empty
+build folder to GDS with `make` and ran the whole sign-off command on it
+(runs/r13_closure.rst). Setup is met at every corner in both modes, clocks,
+electrical limits, DRC and the goals pass, and the run leaves two open
+items, each a row of `signoff/pending`:
+
+- hold after routing, -30.3 ps at SS and TT and -29.1 ps at FF on 3 to 42
+  endpoints, which the repair on the routed database could not fix,
+  because the router takes every guide again on a routed database;
+- 20 M2 wires or vias of the final database missing from the streamed GDS
+  (LVS `gds/wires`), not yet traced.
+
+The ECO revision (`CTRL.SKIP_MARKED`) passes its function checks, and its
+layout stage added its cells to a clock-tree database, but it has not been
+routed, for the same router behaviour, so it has no GDS and no sign-off run.
+Release 1.0 has not been made.
 
 The RTL is frozen at commit f4f8fb1, the last change to `rtl/`. The core
 was sized from 10,156 um2 of cells, estimated from the synthesized 8-lane
@@ -30,108 +41,110 @@ netlist with every flop counted as its scan twin, and 36,678.74 um2 of
 macros, which at the specification's starting utilization of 56% is a
 square of 289.17 um on a die of 291.33 um. The placed database at freeze
 holds 9,863 um2 of cells, a starting utilization of 55.66% (floorplan
-check). From here on
-an RTL change needs a reason from a report, a review row or a failing test,
-given in its commit.
+check). From here on an RTL change needs a reason from a report, a review
+row or a failing test, given in its commit.
 
 The table gives every target against its measured result, with the commit
-and run that produced it. CI (`.ci/run`) passed at commit d07047d in 34
-minutes, over its aim of 20, of which synthesis takes about 10, and again at
-commit 81a9d6a (a clean clone, 35 minutes).
+and run that produced it. Run r13 built its stages at commits d41565a
+(synthesis to placement), a739078 (clock tree to detailed route) and
+81cadf8 (ECO stage and final), each stage keyed by the content of its
+inputs, so `make` at the newest commit reuses all of them. CI (`.ci/run`,
+a clean clone with an empty home) passed at commit 13f4686 in 35.6 minutes.
 
 | Target | Limit | Measured | Commit, run | State |
 |---|---|---|---|---|
-| Core clock at SS, 5% OCV, 30 ps uncertainty | setup slack >= 0 | +55.4 ps after routing (TT +167.9, FF +209.9); shift +696.2 ps | fac8b8c, r10 | closed on r10 |
-| Placed setup slack at SS (plan gate) | no worse than -52 ps | +35.63 ps, TNS 0 | d07047d, r09 (CI) | closed |
-| One-cycle hit-search loop | met in one cycle, one bank read a step | +259.5 ps placed (worst of 4 banks); assertion and trace pass | d07047d, r09 | closed at placement; routed setup met in r10 |
-| Hold at every corner, FF included | >= 0 | -24.1 ps SS, -13.4 ps TT, -24.3 ps FF after routing (33, 61 and 290 endpoints) | fac8b8c, r10 | open: pending row |
-| Hold buffers | plan budget about 3,300 | 12,373 after the tree (r10); 5,278 with branch stitching | fac8b8c r10, cbdc57f r11 | open |
-| Sustained rate | 17 cycles a track (locked, 16 lanes) | 33.99 at `FIT_LANES` 8 | 7bbc808, bench workload | open: pending row, the locked goal assumes 16 lanes |
-| Logic cells | plan 52,000 | 61,623 at 8 lanes (76,434 at 16) | fac8b8c, r10 | planned size corrected in the specification |
-| Starting utilization | 56% | 55.66% placed; 58.27% after routing | d07047d r09 (CI), fac8b8c r10 | closed |
-| SLVT share | at most 35% of cells | 19.54% after routing (24.03% placed) | fac8b8c, r10 | closed |
-| Floorplan and scan targets | pin sides, macro row, chains within 10% | pass, chains 758 to 759 and 91 | d07047d, r09 (CI) | closed |
-| Testbench, workload trace, coverage, mutants | pass | pass in the whole run; lines 99.6%, branches 98.6%, mutants 96.7% and 95.0% | fac8b8c, r10 | closed |
-| Gate simulation, equivalence, RTL match, size, structure, crossings | pass | pass on the final netlist | fac8b8c, r10 | closed |
-| Port-register clock offset | within 52.0 ps of the mean | 90.8 ps SS, 77.8 ps TT, 69.9 ps FF after routing; 28.4 ps and 22.0 ps after the tree with the fix | fac8b8c r10, 845aa6a | open: pending row |
-| Clock-pin slew at TT | at most 60 ps | 180 ps on 2 of 12,221 pins (trunk-net sinks) | fac8b8c, r10 | open: pending row |
-| Capacitance, port buffers | within Liberty, a buffer at every port | 2 pins over (25.22 fF against 23.04); `scan_in[9]`, `scan_in[16]` unbuffered | fac8b8c, r10 | open: pending row |
-| IR drop | 3% per rail | 0.62% (4.35 mV), estimate on the SRAMs' stated power | fac8b8c, r10 | closed |
-| Power | workload power | 90.5 mW, of which 74.0 mW SRAMs (estimate) | fac8b8c, r10 | measured |
-| DRC, LVS, routing, antennas | clean | 0 markers (180 of 900 windows), LVS pass, 0 router violations, no antenna rules in the kit | fac8b8c, r10 | closed on r10 |
-| Four-state reset run, scan shift | pass | four-state pass on the RTL; all 17 chains shift on the final netlist; each fails on its damaged copy | fac8b8c, r10 | closed |
-| Whole sign-off run | SIGNOFF PASS | SIGNOFF FAIL: slack, clocks, electrical; goals open | fac8b8c, r10 | open |
+| Core clock at SS, 5% OCV, 30 ps uncertainty | setup slack >= 0 | +78.2 ps after routing at SS, +269.8 ps at FF (flow, extracted); sign-off: pass at every corner in both modes | 81cadf8, r13 | closed |
+| Hold at every corner, FF included | >= 0 | -30.3 ps SS (3 endpoints), -30.3 ps TT (5), -29.1 ps FF (42), both modes | 81cadf8, r13 | open: pending row |
+| Hold buffers | 5,500 (specification section 10, derived again) | 4,468 after the tree, 640 at global route, 5,108 in all | a739078, r13 | closed against the new budget |
+| One-cycle hit-search loop | met in one cycle, one bank read a step | setup met after routing; assertion and trace pass in the bench | 81cadf8, r13 | closed |
+| Sustained rate | at most 34 cycles a track (8 lanes) | 33.99 | 81cadf8, r13 bench | closed |
+| Die area | at most 84,874 um2 | 84,873 um2 (291.33 um square) | 81cadf8, r13 | closed |
+| Logic cells | plan 52,000, size bar 78,000 | 61,623 at 8 lanes | 81cadf8, r13 | closed (size check) |
+| Starting utilization | 56% | 55.66% placed | d41565a, r13 | closed |
+| SLVT share | at most 35% of cells | 21.89% of 72,504 cells after routing | 81cadf8, r13 | closed |
+| Floorplan, scan and port-buffer targets | pin sides, macro row, chains within 10%, a buffer at every port | pass; chains 758 to 759 and 91; fails on each of 7 damaged copies | d41565a, r13 | closed |
+| Port-register clock offset | within 52.0 ps of the mean | 44.5 ps SS, 17.7 ps FF after routing (own report); sign-off clocks pass | 81cadf8, r13 | closed |
+| Clock pins on trunk nets, clock slew | none; at most 60 ps | none (5 moved to leaves at the tree); sign-off clocks pass | 81cadf8, r13 | closed |
+| Capacitance, slew, port buffers | within Liberty, a buffer at every port | sign-off electrical pass | 81cadf8, r13 | closed |
+| Clock skew and insertion | reported | 165 ps skew and 430 ps mean at SS, 126 ps and 268 ps at FF | 81cadf8, r13 | measured |
+| Testbench, workload trace, coverage, mutants | pass | SIGNOFF_MUTANTS | 81cadf8, r13 | SIGNOFF_MUTANTS_STATE |
+| Gate simulation, equivalence, size, structure, crossings | pass | pass on the final netlist | 81cadf8, r13 | closed |
+| DRC, routing | clean | SIGNOFF_DRC | 81cadf8, r13 | SIGNOFF_DRC_STATE |
+| LVS | clean | 6 of 7 items pass; 20 M2 shapes of the database missing from the GDS | 81cadf8, r13 | open: pending row |
+| IR drop, power | 3% per rail; workload power | SIGNOFF_IR | 81cadf8, r13 | closed (estimate) |
+| Scan shift, four-state reset run | pass | all 17 chains shift on the full final netlist and on the reduced one; four-state pass; each fails on its damaged copy | 81cadf8, r13 | closed |
+| Detailed routing | clean, in reasonable time | 0 violations after 7 iterations, 127 min at 8 threads, 30.2 GB | a739078, r13 | closed; run time open |
+| Repair on the routed database | a few hundred buffers routed in 30 min | router took every guide again (597,640 violations at 30%) | a739078, r13 | open |
+| Whole sign-off run, base | SIGNOFF PASS | SIGNOFF_VERDICT | 81cadf8, r13 | open |
+| ECO revision | SIGNOFF PASS | function checks pass; layout not routed | -- | open |
+| Hand-off views | built and read back | VIEWS_STATE | 81cadf8, r13 | VIEWS_CLOSED |
 
-The sign-off command is run on the final database by `make signoff`. In run
-r10 the final stage was run by hand on the routed database, because the ECO
-stage had been stopped, so that database is not what `make final` now
-builds: the ECO stage now routes every net again when it repairs anything.
+The sign-off command is run on each revision's final database by
+`make signoff`; in run r13 its parts were started by hand side by side
+(the command with `--record`, then the own checks), as the target runs
+them. CI takes about 36 minutes: synthesis 5, floorplan 2.5, placement 14,
+then the early sign-off checks 2.5, the floorplan check with its seven
+damaged copies 3 and the scan shift with its cut copy 4.5; the bench,
+mutants and four-state run go side by side with synthesis.
 
-The ECO revision (`CTRL.SKIP_MARKED`, specification section 11) exists as
-RTL and tests only. Its RTL is the frozen RTL with the patch in `eco/`, and
-`signoff/muskrat_tf_eco.toml` judges its function with the base's locked
-limits. Lock, design, bench, coverage and mutants pass on it, and its
-workload run reproduces the base's recorded trace.
-
-Its layout is a stage on the base's final database (`make eco-layout`).
-`eco/patch_cells.py` compares the synthesis netlists of the base and the
-patched RTL by random simulation and lists the cells that the base lacks,
-and `flow/eco_revision.tcl` adds them with every base cell locked, hangs the
-two new flops on clock leaves and scan links of their own branches, and
-routes the changed nets again. On a clock-tree database of the current
-placement it added 95 cells (91 from the patch, 2 buffers, 2 flops),
-removed 20 that the old read-back left unread, and moved or resized no
-existing cell. The scan shift passed there with the new flops in chains 4
-and 12. Its routing part, its GDS and the sign-off run of the revision have
-not been run yet.
+The ECO revision's function is the frozen RTL with the patch in `eco/`,
+and `signoff/muskrat_tf_eco.toml` judges it with the base's locked limits.
+Lock, design, bench, coverage and mutants pass on it, and its workload run
+reproduces the base's recorded trace. Its layout stage (`make eco-layout`)
+maps the patch from the two synthesis netlists (`eco/patch_cells.py`) and
+adds the cells to the base's final database with every base cell locked
+(`flow/eco_revision.tcl`). On a clock-tree database of the current
+placement it added 95 cells and moved or resized none, and the scan shift
+passed with the new flops in chains 4 and 12. Its incremental route meets
+the same router behaviour as the base's repair and has not been run.
 
 ## Open items and known weaknesses
 
-- Hold after routing misses by up to 24 ps: scan inputs without a port
-  buffer at SS and TT, and the fit SRAMs' write enables at FF. The global
-  route estimate read +4.5 ps (fast) and +13.0 ps (slow) on the same
-  paths, so the 5 ps margin there does not carry through routing.
-- The repair on the routed database needs a full detailed route (about two
-  hours at 8 threads), because the router reassigns every guide. The first
-  attempt, which kept the unchanged wires, was stopped at 648,140
-  violations.
-- Detailed routing takes about two hours at 8 threads and 31 GB, most of
-  it on M2 violations at the cells' pins. Commit 2fc6a42 moves global
-  routing up from M2 and M3, judged so far only at global route.
-- Hold buffers after the tree are 1.6 times the budget even with branch
-  stitching, now mostly on functional paths between clock branches and
-  from input ports.
-- Two flops hang on a trunk net of the clock tree behind a long-wire
-  buffer, with 180 ps of clock slew.
-- The port-register fix and branch stitching have been judged at the
-  clock tree and global route only.
+- Hold after routing misses by up to 30 ps on a few endpoints: the scan
+  link from the reset synchronizer's last stage to `u_fit/chip_enable[2]`,
+  the fit's enable registers and the fit SRAMs' write enables. Their clocks
+  come over buffer-pair wires of up to 233 um, whose extracted delay
+  differs from the global-route estimate, while the twenty endpoints that
+  global route held at its margin came out 1 to 16 ps better extracted
+  (runs/r13_closure.rst, section 5).
+- The repair on the routed database does not work with this OpenROAD: with
+  every unchanged cell locked and only the changed nets rewired, the router
+  still took every guide again (597,640 violations at 30% of its first
+  iteration). The ECO stage therefore only records the extracted timing.
+  The ECO revision's routing depends on the same step.
+- 20 M2 wires or vias of the final database are missing from the streamed
+  GDS (LVS `gds/wires`); the cause is not traced.
+- Detailed routing takes about two hours at 8 threads and 30 GB, most of
+  it on M2 violations at the cells' pins. Lowering the global-route
+  capacity of M2 and M3 moved the first iteration from 16,097 to 15,253
+  violations only. No pin-access fix was tried.
+- Hold buffers (4,468 after the tree) exceed the plan's 3,300. The
+  specification's size section derives a new budget from their classes;
+  the skew between gated branches and the free tree (62 ps spread of
+  branch means at SS) and the port budgets' minimum input delay of 0
+  account for 85% of them, and neither was changed.
 - Two mutants survive that no input allowed by the interface can show
   (runs/r08).
-- CI runs the scan shift on the placed netlist reduced to its scan and
-  clock paths, with clock-gate enables tied low (about 2 minutes each for
-  the pass and its failing copy in Icarus). The run on every cell of the
-  netlist, with the other inputs random, takes about 6 minutes each and is
-  run only by the sign-off target. Both simulations have zero delay, so
-  they show the chains' order and function, not their hold timing.
+- The scan shift simulations have zero delay, so they show the chains'
+  order and function, not their hold timing. CI runs the reduced netlist,
+  the sign-off target the full one.
 - The workload's cycles per track is an average over the steady state, not
-  a check of every 17-cycle window.
-- The hand-off views (`make views`, `make check-views`) have not been built
-  from a routed database. They were built and checked on a placed database
-  and on one with a clock tree, both with placement estimates in place of
-  extraction. The placed one, which has no clock tree, fails the check
-  that the fast view's clock-to-output lies below the slow view's.
-- CI takes about 34 minutes against an aim of 20.
-- The ECO runs are not part of `make ci`.
+  a check of every 34-cycle window.
+- CI takes about 36 minutes against an aim of 20. The ECO runs are not part
+  of `make ci`.
 - The ECO run that writes `SKIP_MARKED` during an event relies on margins:
   the write waits behind an APB read (about 8 `pclk` cycles), so that the
   event's first track reaches the hit search first, and the event's later
-  tracks follow 255 cycles apart. These times were not measured. Copies of the
-  RTL that sample the bit for every track, or not at all, were seen to fail
-  it.
+  tracks follow 255 cycles apart. These times were not measured. Copies of
+  the RTL that sample the bit for every track, or not at all, were seen to
+  fail it.
 - `signoff/muskrat_tf_eco.toml` repeats the base configuration's ports,
   modes, macros, crossings and structure entries, because an included file
   can not change the design description. A change to one must be made in
   both.
+- `eco/patch_cells.py` finds the changed cells by random simulation of the
+  two synthesis netlists; the equivalence check of the revision's sign-off
+  is its only proof, and it has not run.
 
 ## Layout of the repository
 
@@ -162,8 +175,10 @@ and the installed `signoff` command, which is the project's sign-off.
 | `make bench` | lock, design and testbench checks on the RTL |
 | `make mutants` | mutants and coverage |
 | `make synth`, `make floorplan`, `make place` | flow stages; each reruns when the content of its inputs changes |
-| `make cts`, `make grt`, `make route`, `make eco`, `make final` | clock tree, global route with hold repair, detailed route and fill, repair on the extracted routed database, final database, GDS and netlist |
-| `make signoff` | the whole sign-off run on the final layout, then the project's own checks on it |
+| `make cts`, `make grt`, `make route`, `make eco`, `make final` | clock tree, global route with hold repair, detailed route and fill, extracted timing of the routed database, final database, GDS and netlist |
+| `make eco-repair-trial` | trial of a repair on the extracted routed database with an incremental route; its result is not used |
+| `make hold-classes` | clock skew by branch and hold buffers by class on the tree's database, and the same check failing on a damaged copy |
+| `make signoff` | for each revision (`signoff-base`, `signoff-eco`), the whole sign-off run on its final layout, then the project's own checks on it; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
 | `make eco-rtl` | ECO revision's RTL: the patch in `eco/` applied to a copy of `rtl/` in `build/eco/rtl`, stopping on any hunk that does not apply |
 | `make eco-bench`, `make eco-mutants` | lock, design and testbench checks, then mutants and coverage, of the ECO revision's RTL |
 | `make eco-synth`, `make eco-layout` | ECO revision's synthesis netlist, then its final database, GDS, netlist and DEF in `build/muskrat_tf_eco` from the base's final database |

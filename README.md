@@ -67,17 +67,17 @@ a clean clone with an empty home) passed at commit 13f4686 in 35.6 minutes.
 | Clock pins on trunk nets, clock slew | none; at most 60 ps | none (5 moved to leaves at the tree); sign-off clocks pass | 81cadf8, r13 | closed |
 | Capacitance, slew, port buffers | within Liberty, a buffer at every port | sign-off electrical pass | 81cadf8, r13 | closed |
 | Clock skew and insertion | reported | 165 ps skew and 430 ps mean at SS, 126 ps and 268 ps at FF | 81cadf8, r13 | measured |
-| Testbench, workload trace, coverage, mutants | pass | SIGNOFF_MUTANTS | 81cadf8, r13 | SIGNOFF_MUTANTS_STATE |
+| Testbench, workload trace, coverage, mutants | pass | bench 14 of 14, coverage and mutants pass (two known survivors) | 81cadf8, r13 | closed |
 | Gate simulation, equivalence, size, structure, crossings | pass | pass on the final netlist | 81cadf8, r13 | closed |
-| DRC, routing | clean | SIGNOFF_DRC | 81cadf8, r13 | SIGNOFF_DRC_STATE |
+| DRC, routing | clean | first final: 37,000 minimum-area and 3,300 corner-spacing markers, the router patches lost when the ECO stage wrote the database after extraction (fixed in 2fa548d, second final in progress); DRC deck not reached | 81cadf8, r13 | open |
 | LVS | clean | 6 of 7 items pass; 20 M2 shapes of the database missing from the GDS | 81cadf8, r13 | open: pending row |
-| IR drop, power | 3% per rail; workload power | SIGNOFF_IR | 81cadf8, r13 | closed (estimate) |
+| IR drop, power | 3% per rail; workload power | pass (static, estimate); figures in the sign-off report | 81cadf8, r13 | closed (estimate) |
 | Scan shift, four-state reset run | pass | all 17 chains shift on the full final netlist and on the reduced one; four-state pass; each fails on its damaged copy | 81cadf8, r13 | closed |
 | Detailed routing | clean, in reasonable time | 0 violations after 7 iterations, 127 min at 8 threads, 30.2 GB | a739078, r13 | closed; run time open |
 | Repair on the routed database | a few hundred buffers routed in 30 min | router took every guide again (597,640 violations at 30%) | a739078, r13 | open |
-| Whole sign-off run, base | SIGNOFF PASS | SIGNOFF_VERDICT | 81cadf8, r13 | open |
+| Whole sign-off run, base | SIGNOFF PASS | first final: FAIL on slack (hold), routing and LVS; the run was stopped before drc, goals and record | 81cadf8, r13 | open |
 | ECO revision | SIGNOFF PASS | function checks pass; layout not routed | -- | open |
-| Hand-off views | built and read back | VIEWS_STATE | 81cadf8, r13 | VIEWS_CLOSED |
+| Hand-off views | built and read back | GDS, LEF, Liberty and SPEF at three corners, netlist, SDC of both modes built from the final database in 6 minutes; read back: VIEWS CHECK PASS, and each of 4 damaged copies fails | 81cadf8, r13 | closed for the base |
 
 The sign-off command is run on each revision's final database by
 `make signoff`; in run r13 its parts were started by hand side by side

@@ -19,16 +19,20 @@ unit.
 ## Status
 
 The design is **not signed off**. Run r13 rebuilt the block from an empty
-build folder to GDS with `make` and ran the whole sign-off command on it
-(runs/r13_closure.rst). Setup is met at every corner in both modes, clocks,
-electrical limits, DRC and the goals pass, and the run leaves two open
-items, each a row of `signoff/pending`:
+build folder to GDS with `make` and ran the sign-off command on it
+(runs/r13_closure.rst). On that first final database setup was met at every
+corner in both modes, and clocks, electrical limits, power, IR drop,
+equivalence, gate simulation, bench, coverage and mutants passed. Three
+checks failed:
 
 - hold after routing, -30.3 ps at SS and TT and -29.1 ps at FF on 3 to 42
   endpoints, which the repair on the routed database could not fix,
   because the router takes every guide again on a routed database;
-- 20 M2 wires or vias of the final database missing from the streamed GDS
-  (LVS `gds/wires`), not yet traced.
+- routing and LVS, because the ECO stage wrote the database after
+  extraction, which drops the router's patches (37,000 minimum-area and
+  3,300 corner-spacing markers, 20 M2 shapes missing from the GDS). Commit
+  2fa548d writes it first; the final stage and the sign-off run were
+  started again on it.
 
 The ECO revision (`CTRL.SKIP_MARKED`) passes its function checks, and its
 layout stage added its cells to a clock-tree database, but it has not been

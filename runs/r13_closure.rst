@@ -226,3 +226,18 @@ over a wire of up to 233 um, whose delay the placement and global-route
 estimates place differently from extraction, so the SRAM class and the
 fit's enable registers around it move most between global route and
 extraction.
+
+The ECO stage of 81cadf8 wrote the routed database after extracting it,
+and extraction drops the router's patches. On that first final database
+the sign-off run found 34,355 minimum-area markers on M2, 1,567 on M3 and
+1,022 on M4, 3,309 corner-spacing markers on M2 to M5, and 20 M2 shapes of
+the database missing from the GDS (LVS ``gds/wires``); that run was
+stopped. Commit 2fa548d writes the database before extracting, and the
+final stage and the sign-off run were repeated on it (section 7).
+
+A second trial of the repair (``make eco-repair-trial``) read the ECO
+stage's extraction from its file, so that the patches stayed, and took
+the same 30 buffers and 484 nets. Its router had reached 10% of the first
+iteration with no violation after 12 minutes, no further than the first
+trial at that point, when it was stopped to give its memory to the
+sign-off run (42 of 47 GB in use). It settled nothing.

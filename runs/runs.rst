@@ -20,7 +20,7 @@ r07   9e6be83 global route   -10.1     -46.1      -10.0     0        --    --
 r09   d07047d global route   +10.2     0          -9.3      0        --    46,944
 r10   fac8b8c GDS, sign-off  +55.4     0          -24.3     0        0     48,416
 r11   cbdc57f global route   +7.8      0          +5.0      0        --    --
-r13   81cadf8 GDS, sign-off  +78.2     0          -29.1     0        --    --
+r13   2fa548d GDS, sign-off  +78.2     0          -29.1     0        --    --
 ===== ======= ============== ========= ========== ========= ======== ===== ==========
 
 Runs r01 and r02 are at 16 fit lanes, the others at 8. Runs r06 and r08

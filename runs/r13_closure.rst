@@ -241,3 +241,52 @@ the same 30 buffers and 484 nets. Its router had reached 10% of the first
 iteration with no violation after 12 minutes, no further than the first
 trial at that point, when it was stopped to give its memory to the
 sign-off run (42 of 47 GB in use). It settled nothing.
+
+7. Sign-off
+===========
+
+The sign-off command ran on the second final database with ``-j 8
+--record`` in 49 minutes and ended ``SIGNOFF OPEN muskrat_tf (not signed
+off): 27 passed; open: slack; not applicable: frozen, antenna, rebuilt,
+levels, faults, record``. The record check wrote the run's figures to
+``runs/signoff.csv``. The open item is the hold miss of section 6.
+
+.. code-block:: text
+
+   fail hold/func/SS: -0.03032 ns, u_core_reset_sync/stage[2]$_DFF_P_/QN to u_fit/chip_enable[2]$_SDFF_PP0_/SI; 3 of 25218 endpoints miss, by 0.04701 ns in all
+   fail hold/func/TT: -0.030349 ns, same path; 5 of 25218 endpoints miss, by 0.04313 ns in all
+   fail hold/func/FF: -0.029107 ns, same path; 42 of 25218 endpoints miss, by 0.2051 ns in all
+
+The shift mode gives the same hold items. The table gives the main
+figures against run r10.
+
+=================================== ====================== ======================
+Figure                              r10                    r13
+=================================== ====================== ======================
+setup slack, func, SS / TT / FF     +55.4 / +167.9 /       +78.2 / +214.4 /
+                                    +209.9 ps              +271.7 ps
+setup slack, shift, SS              +696.2 ps              +701.3 ps
+hold slack, SS / TT / FF            -24.1 / -13.4 /        -30.3 / -30.3 /
+                                    -24.3 ps               -29.1 ps
+hold endpoints missing, SS/TT/FF    33 / 61 / 290          3 / 5 / 42
+clock latency and skew, SS          429 ps, 170 ps         430 ps, 165 ps
+port-register offset, SS            90.8 ps (fail)         44.5 ps (pass)
+clock slew, worst                   180 ps (fail)          46.3 ps (pass)
+electrical                          fail                   pass
+router violations, DRC, LVS         0, pass, pass          0, pass, pass
+power on the workload               90.5 mW                90.5 mW
+static IR drop                      0.62%                  0.65% (4.53 mV)
+utilization after routing           58.27%                 57.45%
+standard-cell area                  11,737 um2             11,049 um2
+wire length                         423,072 um             426,541 um
+=================================== ====================== ======================
+
+The project's own checks ran on the same final database, as
+``make signoff-base`` runs them: the clock report (port offset 44.5 ps at
+SS, 17.7 ps at FF, no clock pin on a trunk net; it fails with one register
+moved onto a trunk net), the SLVT share (21.89% of 72,504 cells; fails at a
+10% limit), the scan shift through all 17 chains on the full netlist and on
+the reduced one (each fails with chain 7 cut), the four-state run and the
+floorplan and scan check (each fails on its damaged copies). The hand-off
+views were built from the final database in 6 minutes and read back
+(``VIEWS CHECK PASS``), and each of four damaged copies failed the check.

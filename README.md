@@ -21,13 +21,16 @@ unit.
 The design is **not signed off**. Run r13 rebuilt the block from an empty
 build folder to GDS with `make` and ran the whole sign-off command on it
 (runs/r13_closure.rst). Setup is met at every corner in both modes, and
-every check but one passes, among them clocks, electrical limits, routing,
-LVS, power, IR drop, equivalence, gate simulation, bench, coverage and
-mutants: DRC_SENTENCE The one miss, in `signoff/pending`, is hold after
-routing, -30.3 ps at SS and TT and -29.1 ps at FF on 3 to 42 endpoints,
-which the repair on the routed database could not fix, because the router
-takes every guide again on a routed database. The verdict was
-`VERDICT_LINE`.
+27 checks pass, among them clocks, electrical limits, routing, LVS, DRC
+(0 markers on the kit's deck, 180 of 900 windows), power, IR drop,
+equivalence, gate simulation, bench, coverage, mutants and the goals. Six
+are not applicable (frozen, antenna, rebuilt, levels, faults, and record,
+whose figures this run wrote to `runs/signoff.csv`). The one miss, in
+`signoff/pending`, is hold after routing, -30.3 ps at SS and TT and
+-29.1 ps at FF on 3 to 42 endpoints, which the repair on the routed
+database could not fix, because the router takes every guide again on a
+routed database. The verdict was
+`SIGNOFF OPEN muskrat_tf (not signed off): 27 passed; open: slack`.
 
 A first final database of the same run lost the router's patches, because
 the ECO stage wrote it after extraction (37,000 minimum-area and 3,300
@@ -57,7 +60,7 @@ a clean clone with an empty home) passed at commit 13f4686 in 35.6 minutes.
 
 | Target | Limit | Measured | Commit, run | State |
 |---|---|---|---|---|
-| Core clock at SS, 5% OCV, 30 ps uncertainty | setup slack >= 0 | +78.2 ps after routing at SS, +269.8 ps at FF (flow, extracted); sign-off: pass at every corner in both modes | 2fa548d, r13 | closed |
+| Core clock at SS, 5% OCV, 30 ps uncertainty | setup slack >= 0 | +78.2 ps SS, +214.4 ps TT, +271.7 ps FF; shift +701.3 ps SS; TNS 0 | 2fa548d, r13 | closed |
 | Hold at every corner, FF included | >= 0 | -30.3 ps SS (3 endpoints), -30.3 ps TT (5), -29.1 ps FF (42), both modes | 2fa548d, r13 | open: pending row |
 | Hold buffers | 5,500 (specification section 10, derived again) | 4,468 after the tree, 640 at global route, 5,108 in all | a739078, r13 | closed against the new budget |
 | One-cycle hit-search loop | met in one cycle, one bank read a step | setup met after routing; assertion and trace pass in the bench | 2fa548d, r13 | closed |
@@ -66,6 +69,7 @@ a clean clone with an empty home) passed at commit 13f4686 in 35.6 minutes.
 | Logic cells | plan 52,000, size bar 78,000 | 61,623 at 8 lanes | 2fa548d, r13 | closed (size check) |
 | Starting utilization | 56% | 55.66% placed | d41565a, r13 | closed |
 | SLVT share | at most 35% of cells | 21.89% of 72,504 cells after routing | 2fa548d, r13 | closed |
+| Utilization, cell area | 56% starting | 57.45% after routing, cell area 11,049 um2, wire 426,541 um | 2fa548d, r13 | measured |
 | Floorplan, scan and port-buffer targets | pin sides, macro row, chains within 10%, a buffer at every port | pass; chains 758 to 759 and 91; fails on each of 7 damaged copies | d41565a, r13 | closed |
 | Port-register clock offset | within 52.0 ps of the mean | 44.5 ps SS, 17.7 ps FF after routing (own report); sign-off clocks pass | 2fa548d, r13 | closed |
 | Clock pins on trunk nets, clock slew | none; at most 60 ps | none (5 moved to leaves at the tree); sign-off clocks pass | 2fa548d, r13 | closed |
@@ -73,13 +77,13 @@ a clean clone with an empty home) passed at commit 13f4686 in 35.6 minutes.
 | Clock skew and insertion | reported | 165 ps skew and 430 ps mean at SS, 126 ps and 268 ps at FF | 2fa548d, r13 | measured |
 | Testbench, workload trace, coverage, mutants | pass | bench 14 of 14, coverage and mutants pass (two known survivors) | 2fa548d, r13 | closed |
 | Gate simulation, equivalence, size, structure, crossings | pass | pass on the final netlist | 2fa548d, r13 | closed |
-| DRC, routing | clean | DRC_CELL; routing pass (router's checker afresh, opens, shorts) | 2fa548d, r13 | DRC_STATE |
+| DRC, routing | clean | 0 markers on the kit deck (180 of 900 windows; 58,382 markers in 17 rules that stock blocks break, not judged); routing pass (router's checker afresh, opens, shorts) | 2fa548d, r13 | closed |
 | LVS | clean | pass (metal and vias traced to the cells' pins; the kit has no LVS deck) | 2fa548d, r13 | closed |
-| IR drop, power | 3% per rail; workload power | pass (static, estimate); figures in the sign-off report | 2fa548d, r13 | closed (estimate) |
+| IR drop, power | 3% per rail; workload power | 0.65% (4.53 mV) static; 90.5 mW on the workload, of which 74.0 mW SRAMs | 2fa548d, r13 | closed (estimates) |
 | Scan shift, four-state reset run | pass | all 17 chains shift on the full final netlist and on the reduced one; four-state pass; each fails on its damaged copy | 2fa548d, r13 | closed |
 | Detailed routing | clean, in reasonable time | 0 violations after 7 iterations, 127 min at 8 threads, 30.2 GB | a739078, r13 | closed; run time open |
 | Repair on the routed database | a few hundred buffers routed in 30 min | router took every guide again (597,640 violations at 30%) | a739078, r13 | open |
-| Whole sign-off run, base | SIGNOFF PASS | VERDICT_LINE | 2fa548d, r13 | open: hold |
+| Whole sign-off run, base | SIGNOFF PASS | SIGNOFF OPEN muskrat_tf (not signed off): 27 passed; open: slack | 2fa548d, r13 | open: hold |
 | ECO revision | SIGNOFF PASS | function checks pass; layout not routed | -- | open |
 | Hand-off views, base | built and read back | GDS, LEF, Liberty and SPEF at three corners, netlist, SDC of both modes built from the final database in 6 minutes; read back: VIEWS CHECK PASS, and each of 4 damaged copies fails | 2fa548d, r13 | closed for the base |
 

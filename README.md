@@ -84,7 +84,7 @@ a clean clone with an empty home) passed at commit 13f4686 in 35.6 minutes.
 | Detailed routing | clean, in reasonable time | 0 violations after 7 iterations, 127 min at 8 threads, 30.2 GB | a739078, r13 | closed; run time open |
 | Repair on the routed database | a few hundred buffers routed in 30 min | router took every guide again (597,640 violations at 30%) | a739078, r13 | open |
 | Whole sign-off run, base | SIGNOFF PASS | SIGNOFF OPEN muskrat_tf (not signed off): 27 passed; open: slack | 2fa548d, r13 | open: hold |
-| ECO revision | SIGNOFF PASS | function checks pass; layout not routed | -- | open |
+| ECO revision | SIGNOFF PASS | lock, design, bench, coverage and mutants pass on its RTL (29 of 30 mutants); layout stage not routed, no GDS, views or sign-off run | 6081059 | open |
 | Hand-off views, base | built and read back | GDS, LEF, Liberty and SPEF at three corners, netlist, SDC of both modes built from the final database in 6 minutes; read back: VIEWS CHECK PASS, and each of 4 damaged copies fails | 2fa548d, r13 | closed for the base |
 
 The sign-off command is run on each revision's final database by

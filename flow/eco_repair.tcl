@@ -28,28 +28,7 @@ proc worst_slack {side} {
   return $worst
 }
 
-# Master, place and orientation of each instance
-proc instance_state {} {
-  set state [dict create]
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] isFiller]} continue
-    dict set state [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-  }
-  return $state
-}
 
-# Pins of each signal net
-proc net_state {} {
-  set state [dict create]
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
-    set pins [lmap iterm [$net getITerms] {
-      string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]
-    }]
-    dict set state [$net getName] [lsort $pins]
-  }
-  return $state
-}
 
 # The ECO stage's extraction is read from its file, because extracting in
 # this session would drop the router's patches before the route.
@@ -77,6 +56,8 @@ if {[worst_slack max] >= 0.0 && [worst_slack min] >= 0.0 && $electrical == 0} {
 # ------------------------------------------------------------------------------
 # Repair
 # ------------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] eco_route.tcl]
 
 set instances_before [instance_state]
 set nets_before      [net_state]
@@ -119,26 +100,8 @@ check_placement -verbose
 
 # Wires are removed on each net whose pins changed or belong to a new,
 # resized or moved cell. Nets that the repair removed have no wire left.
-set rewire [dict create]
-dict for {name pins} [net_state] {
-  if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne $pins} {
-    dict set rewire $name 1
-    continue
-  }
-  foreach pin $pins {
-    if {[dict exists $changed [file dirname $pin]]} {
-      dict set rewire $name 1
-      break
-    }
-  }
-}
-dict for {name flag} $rewire {
-  set wire [[$block findNet $name] getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-puts "ECO: [dict size $changed] instances new, moved or resized; [dict size $rewire] nets to route again"
+set rewired [eco_rewire $nets_before $changed]
+puts "ECO: [dict size $changed] instances new, moved or resized; $rewired nets to route again"
 
 global_route -end_incremental \
   -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
@@ -147,7 +110,6 @@ global_route -end_incremental \
 # Routing and fill
 # ------------------------------------------------------------------------------
 
-source [file join [file dirname [info script]] eco_route.tcl]
 eco_detailed_route $::env(REPORTS_DIR)/5_4_eco_repair_drc.rpt $::env(RESULTS_DIR)/maze_eco_repair.log
 
 filler_placement $::env(FILL_CELLS)

@@ -18,28 +18,7 @@ if {[info exists ::env(ECO_MOST_CHANGED)]} {
 }
 set routed [design_is_routed]
 
-# Master, place and orientation of each instance
-proc instance_state {} {
-  set state [dict create]
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] isFiller]} continue
-    dict set state [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-  }
-  return $state
-}
 
-# Pins of each signal net
-proc net_state {} {
-  set state [dict create]
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
-    set pins [lmap iterm [$net getITerms] {
-      string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]
-    }]
-    dict set state [$net getName] [lsort $pins]
-  }
-  return $state
-}
 
 proc center {object} {
   set box [$object getBBox]
@@ -116,6 +95,8 @@ proc placed_master {master} {
 # ------------------------------------------------------------------------------
 # New cells and connections
 # ------------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] eco_route.tcl]
 
 set instances_before [instance_state]
 set nets_before      [net_state]
@@ -377,31 +358,12 @@ if {!$routed} {
 
 # Wires are removed on each net whose pins changed or belong to a new or
 # moved cell.
-set rewire [dict create]
-dict for {name pins} [net_state] {
-  if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne $pins} {
-    dict set rewire $name 1
-    continue
-  }
-  foreach pin $pins {
-    if {[dict exists $changed [file dirname $pin]]} {
-      dict set rewire $name 1
-      break
-    }
-  }
-}
-dict for {name flag} $rewire {
-  set wire [[$block findNet $name] getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-puts "ECO revision: [dict size $rewire] nets to route again"
+set rewired [eco_rewire $nets_before $changed]
+puts "ECO revision: $rewired nets to route again"
 
 global_route -end_incremental \
   -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_revision.rpt
 
-source [file join [file dirname [info script]] eco_route.tcl]
 eco_detailed_route $::env(REPORTS_DIR)/6_0_eco_revision_drc.rpt $::env(RESULTS_DIR)/maze_eco_revision.log
 
 filler_placement $::env(FILL_CELLS)

@@ -56,7 +56,8 @@ and run that produced it. Run r13 built its stages at commits d41565a
 (synthesis to placement), a739078 (clock tree to detailed route) and
 2fa548d (ECO stage and final), each stage keyed by the content of its
 inputs, so `make` at the newest commit reuses all of them. CI (`.ci/run`,
-a clean clone with an empty home) passed at commit 13f4686 in 35.6 minutes.
+a clean clone with an empty home) passed at commit 13f4686 in 35.6 minutes
+and at commit f014ecf in 30.9 minutes.
 
 | Target | Limit | Measured | Commit, run | State |
 |---|---|---|---|---|
@@ -90,7 +91,7 @@ a clean clone with an empty home) passed at commit 13f4686 in 35.6 minutes.
 The sign-off command is run on each revision's final database by
 `make signoff`; in run r13 its parts were started by hand side by side
 (the command with `--record`, then the own checks), as the target runs
-them. CI takes about 36 minutes: synthesis 5, floorplan 2.5, placement 14,
+them. CI takes 31 to 36 minutes: synthesis 5, floorplan 2.5, placement 14,
 then the early sign-off checks 2.5, the floorplan check with its seven
 damaged copies 3 and the scan shift with its cut copy 4.5; the bench,
 mutants and four-state run go side by side with synthesis.
@@ -136,7 +137,7 @@ the same router behaviour as the base's repair and has not been run.
   the sign-off target the full one.
 - The workload's cycles per track is an average over the steady state, not
   a check of every 34-cycle window.
-- CI takes about 36 minutes against an aim of 20. The ECO runs are not part
+- CI takes 31 to 36 minutes against an aim of 20. The ECO runs are not part
   of `make ci`.
 - The ECO run that writes `SKIP_MARKED` during an event relies on margins:
   the write waits behind an APB read (about 8 `pclk` cycles), so that the

@@ -83,7 +83,7 @@ BACKEND  = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=f
 
 CTS_INPUTS   = flow/backend.mk flow/cts_prepare.tcl flow/cts_repair.tcl flow/port_registers.tcl flow/clock_sinks.tcl \
                flow/grt_layers.tcl flow/grt_repair.tcl flow/timing_summary.tcl flow/correlation.tcl
-ECO_INPUTS   = flow/eco.tcl
+ECO_INPUTS   = flow/eco.tcl flow/eco_repair.tcl flow/eco_route.tcl
 FINAL_INPUTS = flow/final_timing.tcl
 VIEWS_INPUTS = flow/views.tcl constraints/shift.sdc
 
@@ -118,26 +118,22 @@ $(STAMPS)/route.$(CTS_DIGEST): $(STAMPS)/grt.$(CTS_DIGEST)
 	cp $(RESULTS)/5_route.odb $(VIEWS)/routed.odb
 	touch $@
 
-# Repair on the extracted routed database. It starts from the routed and
-# filled 5_3_fillcell.odb each time and writes 5_route.odb, which the final
-# stage reads. The ORFS 'run' target does not pass OpenROAD's exit status, so
-# the log's last line is checked.
+# Repair on the extracted routed database, in two sessions: flow/eco.tcl
+# extracts and records the routed timing, flow/eco_repair.tcl repairs against
+# that extraction and routes the changed nets again. Both start from the
+# routed and filled 5_3_fillcell.odb, and the second writes 5_route.odb, which
+# the final stage reads. The ORFS 'run' target does not pass OpenROAD's exit
+# status, so each log's last line is checked.
 eco: $(STAMPS)/eco.$(ECO_DIGEST)
 
 $(STAMPS)/eco.$(ECO_DIGEST): $(STAMPS)/route.$(CTS_DIGEST)
-	rm -f $(STAMPS)/eco.* $(STAMPS)/final.* $(STAMPS)/views.*
+	rm -f $(STAMPS)/eco.* $(STAMPS)/final.* $(STAMPS)/views.* $(RESULTS)/5_route.odb
 	$(BACKEND) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 	grep -q '^ECO complete' $(WORK)/logs/asap7/muskrat_tf/base/5_4_eco.log
+	$(BACKEND) run RUN_SCRIPT=flow/eco_repair.tcl RUN_LOG_NAME_STEM=5_5_eco_repair
+	grep -q '^ECO complete' $(WORK)/logs/asap7/muskrat_tf/base/5_5_eco_repair.log
 	cp $(RESULTS)/5_route.odb $(VIEWS)/eco.odb
 	touch $@
-
-# Trial of a repair on the extracted routed database, with unchanged cells
-# locked and only the changed nets routed again. Its result is not used.
-.PHONY: eco-repair-trial
-
-eco-repair-trial: $(STAMPS)/eco.$(ECO_DIGEST)
-	-$(BACKEND) run RUN_SCRIPT=flow/eco_repair.tcl RUN_LOG_NAME_STEM=5_4_eco_repair
-	grep -q '^ECO complete' $(WORK)/logs/asap7/muskrat_tf/base/5_4_eco_repair.log
 
 final: $(STAMPS)/final.$(FINAL_DIGEST)
 
@@ -176,7 +172,15 @@ define write_views
 	cp $(basename $(2)).v   $(3)/muskrat_tf.v
 endef
 
-views: $(STAMPS)/views.$(VIEWS_DIGEST)
+# make views and make check-views cover both revisions; the ECO revision's
+# targets stand with its layout below.
+.PHONY: base-views base-check-views eco-views eco-check-views
+
+views: base-views eco-views
+
+check-views: base-check-views eco-check-views
+
+base-views: $(STAMPS)/views.$(VIEWS_DIGEST)
 
 $(STAMPS)/views.$(VIEWS_DIGEST): $(STAMPS)/final.$(FINAL_DIGEST)
 	rm -f $(STAMPS)/views.*
@@ -227,7 +231,7 @@ define check_views
 	done
 endef
 
-check-views: $(STAMPS)/views.$(VIEWS_DIGEST)
+base-check-views: $(STAMPS)/views.$(VIEWS_DIGEST)
 	$(call check_views,base,$(VIEWS)/final.odb,$(VIEWS)/views)
 
 revision-check-views:
@@ -480,6 +484,19 @@ $(ECO_DIR)/stamps/layout.$(ECO_LAYOUT_DIGEST): $(STAMPS)/final.$(FINAL_DIGEST) $
 	cp $(ECO_RESULTS)/6_final.v   $(ECO_VIEWS)/final.v
 	cp $(ECO_RESULTS)/6_final.def $(ECO_VIEWS)/final.def
 	touch $@
+
+# Hand-off views of the ECO revision, written and read back as the base's
+ECO_VIEWS_DIGEST := $(call digest_code,$(ECO_LAYOUT_DIGEST),$(VIEWS_INPUTS))
+
+eco-views: $(ECO_DIR)/stamps/views.$(ECO_VIEWS_DIGEST)
+
+$(ECO_DIR)/stamps/views.$(ECO_VIEWS_DIGEST): $(ECO_DIR)/stamps/layout.$(ECO_LAYOUT_DIGEST)
+	rm -f $(ECO_DIR)/stamps/views.*
+	$(call write_views,eco,$(ECO_VIEWS)/final.odb,$(ECO_VIEWS)/views)
+	touch $@
+
+eco-check-views: $(ECO_DIR)/stamps/views.$(ECO_VIEWS_DIGEST)
+	$(call check_views,eco,$(ECO_VIEWS)/final.odb,$(ECO_VIEWS)/views)
 
 # Scan shift through every chain of the revision, then a cut chain that
 # must fail

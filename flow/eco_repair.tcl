@@ -1,6 +1,11 @@
 # ==============================================================================
-# eco_repair.tcl: trial of an incremental repair of the routed database
+# eco_repair.tcl: incremental repair round on the routed database
 # ==============================================================================
+
+# Second session of the ECO stage. The filled routed database is read as the
+# router left it, with the extraction that flow/eco.tcl wrote, repaired,
+# legalized with unchanged cells locked, routed again on the changed nets
+# only and written as 5_route.odb for the final stage.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_route.sdc
@@ -9,16 +14,13 @@ set_dont_use $::env(DONT_USE_CELLS)
 
 set block   [ord::get_db_block]
 set summary [file join [file dirname [info script]] timing_summary.tcl]
+source [file join [file dirname [info script]] eco_route.tcl]
 
-# Extracted parasitics, read once for each corner: read once, the fast
-# corner was a few ps off in earlier runs.
-proc read_extracted {name} {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $::env(RESULTS_DIR)/$name.spef
-  foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $::env(RESULTS_DIR)/$name.spef
-  }
-}
+# Hold margin of the round. The repair estimates the new buffers' nets from
+# placement, and their routed wires then add delay on both sides of a path;
+# 5 ps is the margin of the tree and global-route repairs, whose extracted
+# hold came out within a few ps of sign-off's in run r13 (-30.3 ps both).
+set hold_margin $::env(HOLD_SLACK_MARGIN)
 
 proc worst_slack {side} {
   set worst 0.0
@@ -28,26 +30,16 @@ proc worst_slack {side} {
   return $worst
 }
 
-
-
-# The ECO stage's extraction is read from its file, because extracting in
-# this session would drop the router's patches before the route.
 define_process_corner -ext_model_index 0 X
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco.spef
 }
-puts "ECO: timing of the routed database"
-source $summary
-
-# The endpoints that global route reported, now extracted
-source [file join [file dirname [info script]] correlation.tcl]
-correlation_write $::env(REPORTS_DIR)/5_4_eco_repair_correlation.txt "extracted" \
-  [correlation_read $::env(REPORTS_DIR)/5_1_correlation.txt]
 
 # A routed database that meets setup and hold at both corners, with no
 # capacitance or slew violation, is passed on unchanged.
 set electrical [expr {[sta::max_capacitance_violation_count] + [sta::max_slew_violation_count]}]
 if {[worst_slack max] >= 0.0 && [worst_slack min] >= 0.0 && $electrical == 0} {
+  orfs_write_db $::env(RESULTS_DIR)/5_route.odb
   puts "ECO: nothing to repair"
   puts "ECO complete"
   exit
@@ -57,8 +49,7 @@ if {[worst_slack max] >= 0.0 && [worst_slack min] >= 0.0 && $electrical == 0} {
 # Repair
 # ------------------------------------------------------------------------------
 
-source [file join [file dirname [info script]] eco_route.tcl]
-
+set start [clock seconds]
 set instances_before [instance_state]
 set nets_before      [net_state]
 
@@ -72,7 +63,7 @@ if {[worst_slack max] < 0.0} {
   repair_timing -setup -setup_margin 0 -max_buffer_percent 2 -verbose
 }
 if {[worst_slack min] < 0.0} {
-  repair_timing -hold -setup_margin 0 -hold_margin $::env(HOLD_SLACK_MARGIN) \
+  repair_timing -hold -setup_margin 0 -hold_margin $hold_margin \
     -max_buffer_percent 2 -verbose
 }
 
@@ -110,17 +101,35 @@ global_route -end_incremental \
 # Routing and fill
 # ------------------------------------------------------------------------------
 
-eco_detailed_route $::env(REPORTS_DIR)/5_4_eco_repair_drc.rpt $::env(RESULTS_DIR)/maze_eco_repair.log
+# The router keeps every net that still has its wires through its first
+# three iterations (incremental rip-up) and routes the others.
+eco_detailed_route $::env(REPORTS_DIR)/5_4_eco_drc.rpt $::env(RESULTS_DIR)/maze_eco.log
 
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 
-orfs_write_db $::env(RESULTS_DIR)/5_4_eco_repair.odb
+# Written before extraction, which drops the router's patches: a database
+# written after it in run r13 lost them, and sign-off found 37,000 minimum-
+# area and 3,300 corner-spacing markers and 20 M2 shapes missing from the GDS.
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+puts [format "ECO: repair and route took %.1f minutes" [expr {([clock seconds] - $start) / 60.0}]]
 
-read_extracted 5_4_eco_repair_after
+# ------------------------------------------------------------------------------
+# Timing after the round
+# ------------------------------------------------------------------------------
+
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/5_4_eco_after.spef
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco_after.spef
+}
 puts "ECO: timing after repair and routing"
 source $summary
 puts "ECO: capacitance violations [sta::max_capacitance_violation_count],\
  slew violations [sta::max_slew_violation_count]"
+foreach corner $::env(CORNERS) {
+  report_checks -path_delay min -scenes [sta::find_scene $corner] -group_path_count 20 \
+    -endpoint_path_count 1 -format end > $::env(REPORTS_DIR)/5_4_hold_after_$corner.rpt
+}
 puts "ECO complete"

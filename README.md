@@ -183,7 +183,6 @@ and the installed `signoff` command, which is the project's sign-off.
 | `make mutants` | mutants and coverage |
 | `make synth`, `make floorplan`, `make place` | flow stages; each reruns when the content of its inputs changes |
 | `make cts`, `make grt`, `make route`, `make eco`, `make final` | clock tree, global route with hold repair, detailed route and fill, extracted timing of the routed database, final database, GDS and netlist |
-
 | `make hold-classes` | clock skew by branch and hold buffers by class on the tree's database, and the same check failing on a damaged copy |
 | `make signoff` | for each revision (`signoff-base`, `signoff-eco`), the whole sign-off run on its final layout, then the project's own checks on it; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
 | `make eco-rtl` | ECO revision's RTL: the patch in `eco/` applied to a copy of `rtl/` in `build/eco/rtl`, stopping on any hunk that does not apply |

@@ -71,28 +71,20 @@ if {[worst_slack min] < 0.0} {
 # so that their wires stay valid. A placer free to move every cell left
 # most wires of run r10 stale, and the router then met 648,140 violations.
 set changed [dict create]
-set locked  {}
 dict for {name now} [instance_state] {
-  if {[dict exists $instances_before $name] && [dict get $instances_before $name] eq $now} {
-    set inst [$block findInst $name]
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  } else {
+  if {![dict exists $instances_before $name] || [dict get $instances_before $name] ne $now} {
     dict set changed $name 1
   }
 }
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
+eco_legalize $changed
 
 # Wires are removed on each net whose pins changed or belong to a new,
-# resized or moved cell. Nets that the repair removed have no wire left.
-set rewired [eco_rewire $nets_before $changed]
-puts "ECO: [dict size $changed] instances new, moved or resized; $rewired nets to route again"
+# resized or moved cell, and on the nets of the cells beside them. Nets
+# that the repair removed have no wire left.
+set neighbours [eco_neighbour_nets $changed 0.5]
+set rewired [eco_rewire $nets_before $changed $neighbours]
+puts "ECO: [dict size $changed] instances new, moved or resized; $rewired nets to route again,\
+ among them [dict size $neighbours] nets of the cells beside them"
 
 global_route -end_incremental \
   -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt

@@ -306,18 +306,14 @@ foreach object $untouched {
 # ------------------------------------------------------------------------------
 
 # Unchanged cells are locked, so that only the new cells move and the wires
-# of the base stay valid.
-set locked {}
+# of the base stay valid; each new cell keeps a free site on either side.
+set new_cells [dict create]
 foreach inst [$block getInsts] {
-  if {![dict exists $instances_before [$inst getName]] || [$inst getPlacementStatus] ne "PLACED"} continue
-  $inst setPlacementStatus LOCKED
-  lappend locked $inst
+  if {![dict exists $instances_before [$inst getName]]} {
+    dict set new_cells [$inst getName] 1
+  }
 }
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
+eco_legalize $new_cells
 
 # Changed cells are counted against the allowance for the revision
 set moved   0
@@ -357,9 +353,10 @@ if {!$routed} {
 # ------------------------------------------------------------------------------
 
 # Wires are removed on each net whose pins changed or belong to a new or
-# moved cell.
-set rewired [eco_rewire $nets_before $changed]
-puts "ECO revision: $rewired nets to route again"
+# moved cell, and on the nets of the cells beside them.
+set neighbours [eco_neighbour_nets $changed 0.5]
+set rewired [eco_rewire $nets_before $changed $neighbours]
+puts "ECO revision: $rewired nets to route again, among them [dict size $neighbours] nets of the cells beside the new ones"
 
 global_route -end_incremental \
   -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_revision.rpt

@@ -25,11 +25,91 @@ proc net_state {} {
   return $state
 }
 
+# New and changed cells (a dict keyed by instance name) are legalized with
+# every other placed cell locked, and with a free site on each side, so that
+# none abuts a cell whose wires stay. In run r14's first round, abutting
+# hold buffers left 624 M1 spacing markers against the kept vias of their
+# neighbours, which the router's incremental iterations may not move, and a
+# neighbour's pin without access (DRT-1231).
+proc eco_legalize {changed} {
+  set block  [ord::get_db_block]
+  set locked {}
+  set padded {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    if {[dict exists $changed [$inst getName]]} {
+      dpl::set_padding_inst $inst 1 1
+      lappend padded $inst
+    } else {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $padded {
+    dpl::set_padding_inst $inst 0 0
+  }
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+}
+
+# Signal nets of the cells beside each changed cell: in its row and the rows
+# above and below, within reach_um of its edges. Their wires are routed
+# again too, so that the router may move a kept via that crowds a new pin.
+# Clock and supply nets are left as they are.
+proc eco_neighbour_nets {changed reach_um} {
+  set block [ord::get_db_block]
+  set reach [expr {int($reach_um * [$block getDbUnitsPerMicron])}]
+  set boxes {}
+  dict for {name flag} $changed {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} continue
+    set box [$inst getBBox]
+    set height [expr {[$box yMax] - [$box yMin]}]
+    lappend boxes [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $height}] \
+                        [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $height}]]
+  }
+  # Boxes are bucketed by 10 um of x, so each cell is tested against a few
+  set bucket [expr {10 * [$block getDbUnitsPerMicron]}]
+  set buckets [dict create]
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    for {set b [expr {$x0 / $bucket}]} {$b <= $x1 / $bucket} {incr b} {
+      dict lappend buckets $b $box
+    }
+  }
+  set nets [dict create]
+  foreach inst [$block getInsts] {
+    if {[dict exists $changed [$inst getName]] || [[$inst getMaster] isFiller]} continue
+    set box [$inst getBBox]
+    set b [expr {(([$box xMin] + [$box xMax]) / 2) / $bucket}]
+    if {![dict exists $buckets $b]} continue
+    foreach near [dict get $buckets $b] {
+      lassign $near x0 y0 x1 y1
+      if {[$box xMax] <= $x0 || [$box xMin] >= $x1 || [$box yMax] <= $y0 || [$box yMin] >= $y1} continue
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net isSpecial]
+            || [$net getNonDefaultRule] ne "NULL"} continue
+        dict set nets [$net getName] 1
+      }
+      break
+    }
+  }
+  return $nets
+}
+
 # Removes the wires of each net whose pins changed or belong to a changed
-# cell (a dict keyed by instance name), and returns how many nets that was
-proc eco_rewire {nets_before changed} {
+# cell (a dict keyed by instance name), and of the neighbours' nets (a dict
+# keyed by net name), and returns how many nets that was
+proc eco_rewire {nets_before changed {neighbours {}}} {
   set block  [ord::get_db_block]
   set rewire [dict create]
+  dict for {name flag} $neighbours {
+    dict set rewire $name 1
+  }
   dict for {name pins} [net_state] {
     if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne $pins} {
       dict set rewire $name 1

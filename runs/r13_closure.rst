@@ -179,8 +179,9 @@ hold error is not a uniform offset that a larger margin would cover.
 ================================
 
 The ECO stage as committed at a739078 read the routed database, extracted
-it and found the hold misses below. It repaired them with 30 buffers
-(``repair_timing -hold``, margin 5 ps), locked every unchanged cell while
+it and found the hold misses below. It repaired them with 243 buffers
+(``repair_timing -hold``, margin 5 ps; its ``RSZ-0032`` line reads 30,
+the last pass only, as run r14 found), locked every unchanged cell while
 the 243 new or changed cells were legalized (largest move 2.4 um), and
 removed the wires of the 484 nets on changed pins only. The router then
 took every net's guide again, as in run r10, on top of the kept wires:
@@ -237,7 +238,7 @@ final stage and the sign-off run were repeated on it (section 7).
 
 A second trial of the repair (``make eco-repair-trial``) read the ECO
 stage's extraction from its file, so that the patches stayed, and took
-the same 30 buffers and 484 nets. Its router had reached 10% of the first
+the same 243 buffers and 484 nets. Its router had reached 10% of the first
 iteration with no violation after 12 minutes, no further than the first
 trial at that point, when it was stopped to give its memory to the
 sign-off run (42 of 47 GB in use). It settled nothing.

@@ -1,0 +1,71 @@
+=============================================
+Run r14: hold repair on the routed database
+=============================================
+
+Run r14 takes the routed database of run r13 (stages to detailed routing
+unchanged, content digests kept) and closes its hold misses with an
+incremental ECO round in the ECO stage. The stage runs two sessions
+(``make eco``): ``flow/eco.tcl`` extracts the routed database and records
+its timing, the correlation endpoints and the worst hold paths;
+``flow/eco_repair.tcl`` reads the routed database again with that
+extraction, repairs hold, legalizes the new cells with every other cell
+locked, removes the wires of the changed nets, runs global route
+incrementally and then the detailed router, fills and writes
+``5_route.odb`` for the final stage. Both sessions run at 8 threads.
+
+1. Why the earlier trials failed
+================================
+
+The first trial of run r13 extracted the database in the repair session,
+which drops the router's patches: every minimum-area patch then became a
+marker, and the router met 597,640 violations at 30% of its first
+iteration. Reading the extraction from the first session's file keeps the
+patches. This OpenROAD keeps every net that still has wires through the
+first three iterations of an incremental route (rip-up mode ``INCR`` in
+``FlexDR``), and routes only the nets whose wires were removed.
+
+The repair count of the r13 records was wrong: ``RSZ-0032 Inserted 30 hold
+buffers`` counts the last pass of the repair only. Comparing the instances
+before and after the repair in a separate session gave 243 new buffers and
+no existing cell moved or resized (``DIAG repair changed 0, new 243``).
+
+2. First round (commit b5eebb5), stopped
+========================================
+
+The repair found 327 hold endpoints and added 243 buffers (margin 5 ps);
+the legalizer placed them with the rest locked (largest move 2.4 um), and
+484 nets were rewired. Pin access took 8.6 minutes. The router's
+iterations:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 1432.      (iteration 0, 42.5 min)
+   Metal Spacing      M1 624   M2 539   ...
+   [INFO DRT-0199]   Number of violations = 1166.      (iteration 1, 42.4 min)
+   Metal Spacing      M1 624   M2 530   ...
+   [ERROR DRT-1231] Pin u_hit_search/u_loader/g_count\[0\].g_slot\[3\].load_value\[1\]$_DFF_P_/SI does not have access point
+
+The 624 M1 spacing markers did not move in two iterations: they lie
+between the new buffers, which the legalizer put against existing cells,
+and the kept vias on those cells' pins, which the incremental iterations
+may not move. The pin without access in iteration 2 belongs to such a
+neighbour. The stage's retry removed that net's wires and started the
+router again from the beginning, which would have repeated the 85 minutes;
+the round was stopped after 112 minutes.
+
+3. Second round (commit a8863ac)
+================================
+
+Two changes, both in ``flow/eco_route.tcl`` and used by the ECO revision
+too: each new or changed cell is legalized with a free site on either side
+(``dpl::set_padding_inst``), so that none abuts a cell whose wires stay;
+and the signal nets of the cells within 0.5 um of a changed cell, in its
+row and the rows above and below, lose their wires too (clock nets and
+nets with a non-default rule excepted), so that the router may move their
+vias.
+
+.. code-block:: text
+
+   ECO: 243 instances new, moved or resized; 2263 nets to route again, among them 2024 nets of the cells beside them
+
+RESULTS_ROUND_2

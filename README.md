@@ -27,9 +27,10 @@ equivalence, gate simulation, bench, coverage, mutants and the goals. Six
 are not applicable (frozen, antenna, rebuilt, levels, faults, and record,
 whose figures this run wrote to `runs/signoff.csv`). The one miss, in
 `signoff/pending`, is hold after routing, -30.3 ps at SS and TT and
--29.1 ps at FF on 3 to 42 endpoints, which the repair on the routed
-database could not fix, because the router takes every guide again on a
-routed database. The verdict was
+-29.1 ps at FF on 3 to 42 endpoints, which r13's trial of a repair on the
+routed database could not fix: it extracted the database in the repair's
+own session, which drops the router's patches, and the router then met
+597,640 markers. The verdict was
 `SIGNOFF OPEN muskrat_tf (not signed off): 27 passed; open: slack`.
 
 A first final database of the same run lost the router's patches, because
@@ -37,10 +38,24 @@ the ECO stage wrote it after extraction (37,000 minimum-area and 3,300
 corner-spacing markers, 20 M2 shapes missing from the GDS). Commit 2fa548d
 writes it first, and the final stage and the sign-off run were repeated.
 
+Run r14 (runs/r14_eco_round.rst) takes the hold misses on by an incremental
+round on r13's routed database, in the ECO stage: 243 hold buffers, with
+the wires of the changed nets and of their neighbours' nets removed and
+routed again while every other net keeps its wires. The router now keeps
+those wires, but each of its iterations sweeps the whole die in about
+43 minutes at 8 threads, and after the first it held 4,590 markers
+(ROUND2_STATE). The round had not ended when this
+state was landed, so r13's figures stand in the table and the hold miss
+stays open.
+
 The ECO revision (`CTRL.SKIP_MARKED`) passes its function checks, and its
 layout stage added its cells to a clock-tree database, but it has not been
-routed, for the same router behaviour, so it has no GDS and no sign-off run.
-Release 1.0 has not been made.
+routed: it starts from the base's final database, which the round above
+was still renewing, and its route takes the same incremental step. It has
+no GDS and no sign-off run. The ECO stage and `make views` are written
+for both revisions, and the base's views were built and read back in r13.
+Release 1.0 has not been made, since neither revision has a whole run
+that passes.
 
 The RTL is frozen at commit f4f8fb1, the last change to `rtl/`. The core
 was sized from 10,156 um2 of cells, estimated from the synthesized 8-lane
@@ -83,7 +98,7 @@ and at commit f014ecf in 30.9 minutes.
 | IR drop, power | 3% per rail; workload power | 0.65% (4.53 mV) static; 90.5 mW on the workload, of which 74.0 mW SRAMs | 2fa548d, r13 | closed (estimates) |
 | Scan shift, four-state reset run | pass | all 17 chains shift on the full final netlist and on the reduced one; four-state pass; each fails on its damaged copy | 2fa548d, r13 | closed |
 | Detailed routing | clean, in reasonable time | 0 violations after 7 iterations, 127 min at 8 threads, 30.2 GB | a739078, r13 | closed; run time open |
-| Repair on the routed database | a few hundred buffers routed in 30 min | router took every guide again (597,640 violations at 30%) | a739078, r13 | open |
+| Repair on the routed database | a few hundred buffers routed in 30 min | 243 buffers, 2,263 nets routed again; pin access 9 min, then about 43 min an iteration; 4,590 markers after the first, ROUND2_ITER | a8863ac, r14 | open: not converged in the session |
 | Whole sign-off run, base | SIGNOFF PASS | SIGNOFF OPEN muskrat_tf (not signed off): 27 passed; open: slack | 2fa548d, r13 | open: hold |
 | ECO revision | SIGNOFF PASS | lock, design, bench, coverage and mutants pass on its RTL (29 of 30 mutants); layout stage not routed, no GDS, views or sign-off run | 6081059 | open |
 | Hand-off views, base | built and read back | GDS, LEF, Liberty and SPEF at three corners, netlist, SDC of both modes built from the final database in 6 minutes; read back: VIEWS CHECK PASS, and each of 4 damaged copies fails | 2fa548d, r13 | closed for the base |
@@ -116,11 +131,13 @@ the same router behaviour as the base's repair and has not been run.
   differs from the global-route estimate, while the twenty endpoints that
   global route held at its margin came out 1 to 16 ps better extracted
   (runs/r13_closure.rst, section 5).
-- The repair on the routed database does not work with this OpenROAD: with
-  every unchanged cell locked and only the changed nets rewired, the router
-  still took every guide again (597,640 violations at 30% of its first
-  iteration). The ECO stage therefore only records the extracted timing.
-  The ECO revision's routing depends on the same step.
+- The repair round on the routed database routes only the nets that lost
+  their wires through the router's first three iterations, but each
+  iteration sweeps the whole die (about 43 minutes at 8 threads, 29 GB),
+  so a round costs as much as a full route. 624 to 628 M1 spacing markers
+  stood in both rounds of run r14 whatever the placement of the new
+  buffers, and their cause is not known. The ECO revision's routing
+  depends on the same step.
 - Detailed routing takes about two hours at 8 threads and 30 GB, most of
   it on M2 violations at the cells' pins. Lowering the global-route
   capacity of M2 and M3 moved the first iteration from 16,097 to 15,253
@@ -182,15 +199,15 @@ and the installed `signoff` command, which is the project's sign-off.
 | `make bench` | lock, design and testbench checks on the RTL |
 | `make mutants` | mutants and coverage |
 | `make synth`, `make floorplan`, `make place` | flow stages; each reruns when the content of its inputs changes |
-| `make cts`, `make grt`, `make route`, `make eco`, `make final` | clock tree, global route with hold repair, detailed route and fill, extracted timing of the routed database, final database, GDS and netlist |
+| `make cts`, `make grt`, `make route`, `make eco`, `make final` | clock tree, global route with hold repair, detailed route and fill, repair round on the extracted routed database, final database, GDS and netlist |
 | `make hold-classes` | clock skew by branch and hold buffers by class on the tree's database, and the same check failing on a damaged copy |
 | `make signoff` | for each revision (`signoff-base`, `signoff-eco`), the whole sign-off run on its final layout, then the project's own checks on it; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
 | `make eco-rtl` | ECO revision's RTL: the patch in `eco/` applied to a copy of `rtl/` in `build/eco/rtl`, stopping on any hunk that does not apply |
 | `make eco-bench`, `make eco-mutants` | lock, design and testbench checks, then mutants and coverage, of the ECO revision's RTL |
 | `make eco-synth`, `make eco-layout` | ECO revision's synthesis netlist, then its final database, GDS, netlist and DEF in `build/muskrat_tf_eco` from the base's final database |
 | `make eco-scan-shift` | a shift through every scan chain of the ECO revision, with its failing copy |
-| `make views` | hand-off views: GDS, LEF abstract, Liberty and SPEF for each corner, netlist, SDC for each mode |
-| `make check-views` | the views read back against the final database, and the same check failing on damaged copies |
+| `make views` | hand-off views of both revisions (`base-views`, `eco-views`): GDS, LEF abstract, Liberty and SPEF for each corner, netlist, SDC for each mode |
+| `make check-views` | the views of both revisions read back against their final databases (`base-check-views`, `eco-check-views`), and the same check failing on damaged copies |
 | `make revision-views`, `make revision-check-views` | the same for another revision's final database (`REVISION`, `REVISION_DB`) |
 | `make clocks` | clock insertion and skew at the registers and port registers of the final layout |
 | `make early` | sign-off constraint and tap checks on the placed database |

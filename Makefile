@@ -83,7 +83,7 @@ BACKEND  = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=f
 
 CTS_INPUTS   = flow/backend.mk flow/cts_prepare.tcl flow/cts_repair.tcl flow/port_registers.tcl flow/clock_sinks.tcl \
                flow/grt_layers.tcl flow/grt_repair.tcl flow/timing_summary.tcl flow/correlation.tcl
-ECO_INPUTS   = flow/eco.tcl flow/eco_repair.tcl flow/eco_route.tcl
+ECO_INPUTS   = flow/eco.tcl
 FINAL_INPUTS = flow/final_timing.tcl
 VIEWS_INPUTS = flow/views.tcl constraints/shift.sdc
 
@@ -118,22 +118,28 @@ $(STAMPS)/route.$(CTS_DIGEST): $(STAMPS)/grt.$(CTS_DIGEST)
 	cp $(RESULTS)/5_route.odb $(VIEWS)/routed.odb
 	touch $@
 
-# Repair on the extracted routed database, in two sessions: flow/eco.tcl
-# extracts and records the routed timing, flow/eco_repair.tcl repairs against
-# that extraction and routes the changed nets again. Both start from the
-# routed and filled 5_3_fillcell.odb, and the second writes 5_route.odb, which
-# the final stage reads. The ORFS 'run' target does not pass OpenROAD's exit
-# status, so each log's last line is checked.
+# Extracted timing of the routed database. It starts from the routed and
+# filled 5_3_fillcell.odb each time and writes 5_route.odb, which the final
+# stage reads, before extracting. The ORFS 'run' target does not pass
+# OpenROAD's exit status, so the log's last line is checked.
 eco: $(STAMPS)/eco.$(ECO_DIGEST)
 
 $(STAMPS)/eco.$(ECO_DIGEST): $(STAMPS)/route.$(CTS_DIGEST)
-	rm -f $(STAMPS)/eco.* $(STAMPS)/final.* $(STAMPS)/views.* $(RESULTS)/5_route.odb
+	rm -f $(STAMPS)/eco.* $(STAMPS)/final.* $(STAMPS)/views.*
 	$(BACKEND) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 	grep -q '^ECO complete' $(WORK)/logs/asap7/muskrat_tf/base/5_4_eco.log
-	$(BACKEND) run RUN_SCRIPT=flow/eco_repair.tcl RUN_LOG_NAME_STEM=5_5_eco_repair
-	grep -q '^ECO complete' $(WORK)/logs/asap7/muskrat_tf/base/5_5_eco_repair.log
 	cp $(RESULTS)/5_route.odb $(VIEWS)/eco.odb
 	touch $@
+
+# Incremental hold repair round on the routed database, read with the ECO
+# stage's extraction: new cells legalized with the rest locked, the changed
+# nets and their neighbours' nets routed again. It writes 5_5_eco_repair.odb,
+# which no later stage reads, because its route did not converge in run r14.
+.PHONY: eco-repair-trial
+
+eco-repair-trial: $(STAMPS)/eco.$(ECO_DIGEST)
+	-$(BACKEND) run RUN_SCRIPT=flow/eco_repair.tcl RUN_LOG_NAME_STEM=5_5_eco_repair
+	grep -q '^ECO complete' $(WORK)/logs/asap7/muskrat_tf/base/5_5_eco_repair.log
 
 final: $(STAMPS)/final.$(FINAL_DIGEST)
 

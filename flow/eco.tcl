@@ -2,16 +2,22 @@
 # eco.tcl: extracted timing of the routed database
 # ==============================================================================
 
-# First session of the ECO stage: the routed database is extracted, and its
-# timing, the correlation endpoints and the worst hold paths are recorded.
-# The SPEF written here is what flow/eco_repair.tcl repairs against, in a
-# session of its own: extraction drops the router's patches from the
-# database in memory, and a route on such a database met 597,640 violations
-# at 30% of its first iteration (run r13, first repair trial).
+# The routed database is passed on unchanged. A repair on it, with only the
+# changed nets' wires removed, made the router of this OpenROAD take every
+# guide again: 648,140 violations at 40% of the first iteration in run r10,
+# and 597,640 at 30% in run r13 with unchanged cells locked and 484 nets
+# rewired. Timing is therefore closed before detailed routing, and this stage
+# records what routing left. flow/eco_repair.tcl keeps the repair as a trial
+# (make eco-repair-trial).
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_route.sdc
 set_propagated_clock [all_clocks]
+
+# Written before extraction, which drops the router's patches: the database
+# written after it in run r13 lost them, and sign-off found 37,000 minimum-
+# area and 3,300 corner-spacing markers and 20 M2 shapes missing from the GDS.
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb
 
 # Extracted parasitics, read once for each corner
 define_process_corner -ext_model_index 0 X

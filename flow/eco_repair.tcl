@@ -2,10 +2,11 @@
 # eco_repair.tcl: incremental repair round on the routed database
 # ==============================================================================
 
-# Second session of the ECO stage. The filled routed database is read as the
-# router left it, with the extraction that flow/eco.tcl wrote, repaired,
-# legalized with unchanged cells locked, routed again on the changed nets
-# only and written as 5_route.odb for the final stage.
+# Trial of an incremental repair round (make eco-repair-trial), after the
+# ECO stage. The filled routed database is read as the router left it, with
+# the extraction that flow/eco.tcl wrote, repaired, legalized with unchanged
+# cells locked, routed again on the changed nets and their neighbours' nets,
+# and written as 5_5_eco_repair.odb, which no later stage reads.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_route.sdc
@@ -39,7 +40,6 @@ foreach corner $::env(CORNERS) {
 # capacitance or slew violation, is passed on unchanged.
 set electrical [expr {[sta::max_capacitance_violation_count] + [sta::max_slew_violation_count]}]
 if {[worst_slack max] >= 0.0 && [worst_slack min] >= 0.0 && $electrical == 0} {
-  orfs_write_db $::env(RESULTS_DIR)/5_route.odb
   puts "ECO: nothing to repair"
   puts "ECO complete"
   exit
@@ -95,7 +95,7 @@ global_route -end_incremental \
 
 # The router keeps every net that still has its wires through its first
 # three iterations (incremental rip-up) and routes the others.
-eco_detailed_route $::env(REPORTS_DIR)/5_4_eco_drc.rpt $::env(RESULTS_DIR)/maze_eco.log
+eco_detailed_route $::env(REPORTS_DIR)/5_5_eco_repair_drc.rpt $::env(RESULTS_DIR)/maze_eco_repair.log
 
 filler_placement $::env(FILL_CELLS)
 global_connect
@@ -104,7 +104,7 @@ check_placement -verbose
 # Written before extraction, which drops the router's patches: a database
 # written after it in run r13 lost them, and sign-off found 37,000 minimum-
 # area and 3,300 corner-spacing markers and 20 M2 shapes missing from the GDS.
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+orfs_write_db $::env(RESULTS_DIR)/5_5_eco_repair.odb
 puts [format "ECO: repair and route took %.1f minutes" [expr {([clock seconds] - $start) / 60.0}]]
 
 # ------------------------------------------------------------------------------
@@ -112,9 +112,9 @@ puts [format "ECO: repair and route took %.1f minutes" [expr {([clock seconds] -
 # ------------------------------------------------------------------------------
 
 extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/5_4_eco_after.spef
+write_spef $::env(RESULTS_DIR)/5_5_eco_repair.spef
 foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco_after.spef
+  read_spef -corner $corner $::env(RESULTS_DIR)/5_5_eco_repair.spef
 }
 puts "ECO: timing after repair and routing"
 source $summary
@@ -122,6 +122,6 @@ puts "ECO: capacitance violations [sta::max_capacitance_violation_count],\
  slew violations [sta::max_slew_violation_count]"
 foreach corner $::env(CORNERS) {
   report_checks -path_delay min -scenes [sta::find_scene $corner] -group_path_count 20 \
-    -endpoint_path_count 1 -format end > $::env(REPORTS_DIR)/5_4_hold_after_$corner.rpt
+    -endpoint_path_count 1 -format end > $::env(REPORTS_DIR)/5_5_hold_$corner.rpt
 }
 puts "ECO complete"

@@ -11,7 +11,11 @@ its timing, the correlation endpoints and the worst hold paths;
 extraction, repairs hold, legalizes the new cells with every other cell
 locked, removes the wires of the changed nets, runs global route
 incrementally and then the detailed router, fills and writes
-``5_route.odb`` for the final stage. Both sessions run at 8 threads.
+``5_route.odb`` for the final stage. Both sessions run at 8 threads. Since
+neither round converged, the ECO stage was returned to r13's (extraction
+and records, content digest unchanged, so ``make`` reuses r13's final
+database), and the repair round stays as ``make eco-repair-trial``, which
+writes ``5_5_eco_repair.odb`` for no later stage.
 
 1. Why the earlier trials failed
 ================================
@@ -68,4 +72,50 @@ vias.
 
    ECO: 243 instances new, moved or resized; 2263 nets to route again, among them 2024 nets of the cells beside them
 
-RESULTS_ROUND_2
+Pin access took 7.4 minutes. The router's iterations:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 4590.      (iteration 0, 44.5 min)
+   Metal Spacing      M1 628   M2 610   M3 135 ...
+   Short              M2 412   M3 393   M4 137 ...
+   [INFO DRT-0199]   Number of violations = 1427.      (iteration 1, 41.8 min)
+   Metal Spacing      M1 624   M2 530   M3 33
+   [ERROR DRT-1231] Pin u_hit_search/u_loader/g_count\[0\].g_slot\[3\].load_value\[1\]$_DFF_P_/SI does not have access point
+   ECO route: no access to u_hit_search/u_loader/g_count\[0\].g_slot\[3\].load_value\[1\]$_DFF_P_/SI, wires of u_hit_search/u_loader/_1719_ removed
+
+After its second iteration the round stood where the first had: 624 M1
+and 530 M2 spacing markers, and the same scan-input pin without access in
+iteration 2, although the buffers now kept a free site on each side and
+2,024 more nets had been routed again. These markers therefore do not come
+from the new cells. The stage's retry started the router again from pin
+access, and the round was stopped after 115 minutes, with the base's
+final database still that of run r13.
+
+4. Where the time goes
+======================
+
+=============================== =========== ===========
+Step                            Round 1     Round 2
+=============================== =========== ===========
+extraction session              5 min       5 min
+repair, legalization, rewiring  3 min       3 min
+pin access                      8.6 min     7.4 min
+router iteration 0              42.5 min    44.5 min
+router iteration 1              42.4 min    41.8 min
+markers after iteration 1       1,166       1,427
+=============================== =========== ===========
+
+Each iteration of the router visits every region of the die, so a round
+costs as much as the full route of run r13 (42 minutes for its first
+iteration), however few nets it routes; the section 4 target of the
+closure work (a few hundred buffers routed in under 30 minutes) is not met.
+
+5. State at the end of the session
+==================================
+
+DIAG_UNCHANGED
+
+The hold misses of run r13 stand (signoff/pending). The next step is to
+find what the router reads differently in a routed database (the M1 and
+M2 markers and the scan-input pin), before any further round.

@@ -39,19 +39,21 @@ corner-spacing markers, 20 M2 shapes missing from the GDS). Commit 2fa548d
 writes it first, and the final stage and the sign-off run were repeated.
 
 Run r14 (runs/r14_eco_round.rst) takes the hold misses on by an incremental
-round on r13's routed database, in the ECO stage: 243 hold buffers, with
+round on r13's routed database (`make eco-repair-trial`): 243 hold buffers, with
 the wires of the changed nets and of their neighbours' nets removed and
 routed again while every other net keeps its wires. The router now keeps
 those wires, but each of its iterations sweeps the whole die in about
-43 minutes at 8 threads, and after the first it held 4,590 markers
-(ROUND2_STATE). The round had not ended when this
-state was landed, so r13's figures stand in the table and the hold miss
-stays open.
+43 minutes at 8 threads, and after two iterations 624 M1 and 530 M2
+spacing markers stood in both rounds whatever the new cells' placement,
+with one scan input left without pin access. The rounds were stopped, so
+r13's figures stand in the table and the hold miss stays open. The ECO
+stage records the extracted timing as in r13, and `make` at the newest
+commit reuses r13's stages.
 
 The ECO revision (`CTRL.SKIP_MARKED`) passes its function checks, and its
 layout stage added its cells to a clock-tree database, but it has not been
-routed: it starts from the base's final database, which the round above
-was still renewing, and its route takes the same incremental step. It has
+routed: its route takes the same incremental step, which has not
+converged on this block. It has
 no GDS and no sign-off run. The ECO stage and `make views` are written
 for both revisions, and the base's views were built and read back in r13.
 Release 1.0 has not been made, since neither revision has a whole run
@@ -98,7 +100,7 @@ and at commit f014ecf in 30.9 minutes.
 | IR drop, power | 3% per rail; workload power | 0.65% (4.53 mV) static; 90.5 mW on the workload, of which 74.0 mW SRAMs | 2fa548d, r13 | closed (estimates) |
 | Scan shift, four-state reset run | pass | all 17 chains shift on the full final netlist and on the reduced one; four-state pass; each fails on its damaged copy | 2fa548d, r13 | closed |
 | Detailed routing | clean, in reasonable time | 0 violations after 7 iterations, 127 min at 8 threads, 30.2 GB | a739078, r13 | closed; run time open |
-| Repair on the routed database | a few hundred buffers routed in 30 min | 243 buffers, 2,263 nets routed again; pin access 9 min, then about 43 min an iteration; 4,590 markers after the first, ROUND2_ITER | a8863ac, r14 | open: not converged in the session |
+| Repair on the routed database | a few hundred buffers routed in 30 min | 243 buffers, 2,263 nets routed again; pin access 9 min, then about 43 min an iteration; 4,590 markers after the first iteration, 1,427 after the second, of them 624 M1 and 530 M2 spacing markers that stood in both rounds; stopped | a8863ac, r14 | open |
 | Whole sign-off run, base | SIGNOFF PASS | SIGNOFF OPEN muskrat_tf (not signed off): 27 passed; open: slack | 2fa548d, r13 | open: hold |
 | ECO revision | SIGNOFF PASS | lock, design, bench, coverage and mutants pass on its RTL (29 of 30 mutants); layout stage not routed, no GDS, views or sign-off run | 6081059 | open |
 | Hand-off views, base | built and read back | GDS, LEF, Liberty and SPEF at three corners, netlist, SDC of both modes built from the final database in 6 minutes; read back: VIEWS CHECK PASS, and each of 4 damaged copies fails | 2fa548d, r13 | closed for the base |
@@ -199,7 +201,8 @@ and the installed `signoff` command, which is the project's sign-off.
 | `make bench` | lock, design and testbench checks on the RTL |
 | `make mutants` | mutants and coverage |
 | `make synth`, `make floorplan`, `make place` | flow stages; each reruns when the content of its inputs changes |
-| `make cts`, `make grt`, `make route`, `make eco`, `make final` | clock tree, global route with hold repair, detailed route and fill, repair round on the extracted routed database, final database, GDS and netlist |
+| `make cts`, `make grt`, `make route`, `make eco`, `make final` | clock tree, global route with hold repair, detailed route and fill, extracted timing of the routed database, final database, GDS and netlist |
+| `make eco-repair-trial` | incremental hold repair round on the routed database (new cells legalized with the rest locked, changed and neighbouring nets routed again); its result is not used, since its route did not converge in run r14 |
 | `make hold-classes` | clock skew by branch and hold buffers by class on the tree's database, and the same check failing on a damaged copy |
 | `make signoff` | for each revision (`signoff-base`, `signoff-eco`), the whole sign-off run on its final layout, then the project's own checks on it; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
 | `make eco-rtl` | ECO revision's RTL: the patch in `eco/` applied to a copy of `rtl/` in `build/eco/rtl`, stopping on any hunk that does not apply |

@@ -114,7 +114,25 @@ closure work (a few hundred buffers routed in under 30 minutes) is not met.
 5. State at the end of the session
 ==================================
 
-DIAG_UNCHANGED
+To see whether the markers come from the round at all, the router was run
+on r13's routed and filled database with nothing changed: fillers removed
+as in the rounds, no repair, no global route, first iteration only
+(``detailed_route -droute_end_iter 1``, 8 threads, a scratch script
+outside the repository, stopped in its second iteration):
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 1153.      (iteration 0, 44.0 min)
+   Viol/Layer          M1     M2
+   Metal Spacing      624    529
+
+The same 624 M1 and 529 M2 spacing markers appear on the unchanged
+database, on which the sign-off command's routing check (the router's
+checker run afresh on the final database) and the kit's DRC deck pass.
+They come from how this router reads back a routed database, or from the
+fillers that the rounds remove and the sign-off database keeps; which of
+the two was not settled. Their positions were not written, because the
+run was stopped before the router's report.
 
 The hold misses of run r13 stand (signoff/pending). The next step is to
 find what the router reads differently in a routed database (the M1 and

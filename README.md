@@ -45,7 +45,8 @@ routed again while every other net keeps its wires. The router now keeps
 those wires, but each of its iterations sweeps the whole die in about
 43 minutes at 8 threads, and after two iterations 624 M1 and 530 M2
 spacing markers stood in both rounds whatever the new cells' placement,
-with one scan input left without pin access. The rounds were stopped, so
+with one scan input left without pin access; the router finds the same
+markers on the routed database with nothing changed. The rounds were stopped, so
 r13's figures stand in the table and the hold miss stays open. The ECO
 stage records the extracted timing as in r13, and `make` at the newest
 commit reuses r13's stages.
@@ -73,8 +74,8 @@ and run that produced it. Run r13 built its stages at commits d41565a
 (synthesis to placement), a739078 (clock tree to detailed route) and
 2fa548d (ECO stage and final), each stage keyed by the content of its
 inputs, so `make` at the newest commit reuses all of them. CI (`.ci/run`,
-a clean clone with an empty home) passed at commit 13f4686 in 35.6 minutes
-and at commit f014ecf in 30.9 minutes.
+a clean clone with an empty home) passed at commits 5610fcd in 36 minutes,
+6660ab2 in 35 and 5b7a5e1 in 39 (beside a router run at 8 threads).
 
 | Target | Limit | Measured | Commit, run | State |
 |---|---|---|---|---|
@@ -108,7 +109,7 @@ and at commit f014ecf in 30.9 minutes.
 The sign-off command is run on each revision's final database by
 `make signoff`; in run r13 its parts were started by hand side by side
 (the command with `--record`, then the own checks), as the target runs
-them. CI takes 31 to 36 minutes: synthesis 5, floorplan 2.5, placement 14,
+them. CI takes 31 to 39 minutes: synthesis 5, floorplan 2.5, placement 14,
 then the early sign-off checks 2.5, the floorplan check with its seven
 damaged copies 3 and the scan shift with its cut copy 4.5; the bench,
 mutants and four-state run go side by side with synthesis.
@@ -136,10 +137,13 @@ the same router behaviour as the base's repair and has not been run.
 - The repair round on the routed database routes only the nets that lost
   their wires through the router's first three iterations, but each
   iteration sweeps the whole die (about 43 minutes at 8 threads, 29 GB),
-  so a round costs as much as a full route. 624 to 628 M1 spacing markers
-  stood in both rounds of run r14 whatever the placement of the new
-  buffers, and their cause is not known. The ECO revision's routing
-  depends on the same step.
+  so a round costs as much as a full route. The router finds 624 M1 and
+  529 M2 spacing markers on r13's routed database with nothing changed
+  (fillers removed, as in the rounds), which the sign-off routing check
+  and DRC do not find on the final database; the same markers stood in
+  both rounds of run r14. Whether they come from reading back a routed
+  database or from the removed fillers is not settled. The ECO revision's
+  routing depends on the same step.
 - Detailed routing takes about two hours at 8 threads and 30 GB, most of
   it on M2 violations at the cells' pins. Lowering the global-route
   capacity of M2 and M3 moved the first iteration from 16,097 to 15,253
@@ -156,7 +160,7 @@ the same router behaviour as the base's repair and has not been run.
   the sign-off target the full one.
 - The workload's cycles per track is an average over the steady state, not
   a check of every 34-cycle window.
-- CI takes 31 to 36 minutes against an aim of 20. The ECO runs are not part
+- CI takes 31 to 39 minutes against an aim of 20. The ECO runs are not part
   of `make ci`.
 - The ECO run that writes `SKIP_MARKED` during an event relies on margins:
   the write waits behind an APB read (about 8 `pclk` cycles), so that the

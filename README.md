@@ -39,26 +39,25 @@ corner-spacing markers, 20 M2 shapes missing from the GDS). Commit 2fa548d
 writes it first, and the final stage and the sign-off run were repeated.
 
 Run r14 (runs/r14_eco_round.rst) takes the hold misses on by an incremental
-round on r13's routed database (`make eco-repair-trial`): 243 hold buffers, with
-the wires of the changed nets and of their neighbours' nets removed and
+round on r13's routed database (`make eco-repair-trial`): 243 hold
+buffers, with the wires of the changed nets and of their neighbours' nets removed and
 routed again while every other net keeps its wires. The router now keeps
 those wires, but each of its iterations sweeps the whole die in about
 43 minutes at 8 threads, and after two iterations 624 M1 and 530 M2
 spacing markers stood in both rounds whatever the new cells' placement,
 with one scan input left without pin access; the router finds the same
-markers on the routed database with nothing changed. The rounds were stopped, so
-r13's figures stand in the table and the hold miss stays open. The ECO
-stage records the extracted timing as in r13, and `make` at the newest
-commit reuses r13's stages.
+markers on the routed database with nothing changed. The rounds were
+stopped, so r13's figures stand in the table and the hold miss stays
+open. The ECO stage records the extracted timing as in r13, and `make` at
+the newest commit reuses r13's stages.
 
 The ECO revision (`CTRL.SKIP_MARKED`) passes its function checks, and its
 layout stage added its cells to a clock-tree database, but it has not been
 routed: its route takes the same incremental step, which has not
-converged on this block. It has
-no GDS and no sign-off run. The ECO stage and `make views` are written
-for both revisions, and the base's views were built and read back in r13.
-Release 1.0 has not been made, since neither revision has a whole run
-that passes.
+converged on this block. It has no GDS and no sign-off run. `make views`
+and `make check-views` cover both revisions; the base's views were built
+and read back in r13. Release 1.0 has not been made, since the ECO
+revision has had no whole run.
 
 The RTL is frozen at commit f4f8fb1, the last change to `rtl/`. The core
 was sized from 10,156 um2 of cells, estimated from the synthesized 8-lane

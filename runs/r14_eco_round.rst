@@ -129,11 +129,14 @@ outside the repository, stopped in its second iteration):
 The same 624 M1 and 529 M2 spacing markers appear on the unchanged
 database, on which the sign-off command's routing check (the router's
 checker run afresh on the final database) and the kit's DRC deck pass.
-They come from how this router reads back a routed database, or from the
-fillers that the rounds remove and the sign-off database keeps; which of
-the two was not settled. Their positions were not written, because the
-run was stopped before the router's report.
+A second such run kept the fillers (14 threads, scratch script, stopped
+in its first iteration to land): it stood at 447 markers at 20% of the
+first iteration and 1,017 at 80%, against 440 and 996 without the
+fillers, so the fillers are not the cause. The markers come from how this
+router reads back a routed database. Their positions were not written,
+because both runs were stopped before the router's report.
 
 The hold misses of run r13 stand (signoff/pending). The next step is to
 find what the router reads differently in a routed database (the M1 and
-M2 markers and the scan-input pin), before any further round.
+M2 markers and the scan-input pin; a run to the end of its first
+iteration writes their positions), before any further round.

@@ -130,11 +130,18 @@ The same 624 M1 and 529 M2 spacing markers appear on the unchanged
 database, on which the sign-off command's routing check (the router's
 checker run afresh on the final database) and the kit's DRC deck pass.
 A second such run kept the fillers (14 threads, scratch script, stopped
-in its first iteration to land): it stood at 447 markers at 20% of the
-first iteration and 1,017 at 80%, against 440 and 996 without the
-fillers, so the fillers are not the cause. The markers come from how this
+in its second iteration):
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 1178.      (iteration 0, 25.9 min)
+   Viol/Layer          M1     M2
+   Metal Spacing      649    529
+
+The fillers add 25 M1 markers and are not the cause. The markers come from how this
 router reads back a routed database. Their positions were not written,
-because both runs were stopped before the router's report.
+because both runs were stopped before the router's report, which comes
+at the end of its last iteration.
 
 The hold misses of run r13 stand (signoff/pending). The next step is to
 find what the router reads differently in a routed database (the M1 and

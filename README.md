@@ -140,8 +140,8 @@ the same router behaviour as the base's repair and has not been run.
   529 M2 spacing markers on r13's routed database with nothing changed
   (fillers removed, as in the rounds), which the sign-off routing check
   and DRC do not find on the final database; the same markers stood in
-  both rounds of run r14, and about as many with the fillers kept, so they
-  come from the router's reading of a routed database. The ECO revision's
+  both rounds of run r14, and 649 M1 and 529 M2 with the fillers kept, so
+  they come from the router's reading of a routed database. The ECO revision's
   routing depends on the same step.
 - Detailed routing takes about two hours at 8 threads and 30 GB, most of
   it on M2 violations at the cells' pins. Lowering the global-route

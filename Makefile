@@ -83,7 +83,7 @@ BACKEND  = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=f
 
 CTS_INPUTS   = flow/backend.mk flow/cts_prepare.tcl flow/cts_repair.tcl flow/port_registers.tcl flow/clock_sinks.tcl \
                flow/grt_layers.tcl flow/grt_repair.tcl flow/timing_summary.tcl flow/correlation.tcl
-ECO_INPUTS   = flow/eco.tcl
+ECO_INPUTS   = flow/eco.tcl flow/eco_route.tcl flow/timing_summary.tcl flow/correlation.tcl
 FINAL_INPUTS = flow/final_timing.tcl
 VIEWS_INPUTS = flow/views.tcl constraints/shift.sdc
 

@@ -148,13 +148,21 @@ proc eco_detailed_route {drc_report maze_log} {
     if {$message ne "DRT-1231" || ![llength $pins] || [incr attempts] > 3} {
       error $message
     }
+    # A retry helps only where a wire was removed
+    set removed 0
     foreach {line pin} $pins {
       set inst [$block findInst [file dirname $pin]]
       set net  [[$inst findITerm [file tail $pin]] getNet]
       if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
+        incr removed
+        puts "ECO route: no access to $pin, wires of [$net getName] removed"
+      } else {
+        puts "ECO route: no access to $pin, whose net [$net getName] has no wire"
       }
-      puts "ECO route: no access to $pin, wires of [$net getName] removed"
+    }
+    if {!$removed} {
+      error $message
     }
   }
   if {![design_is_routed]} {

@@ -352,11 +352,27 @@ if {!$routed} {
 # Routing
 # ------------------------------------------------------------------------------
 
-# Wires are removed on each net whose pins changed or belong to a new or
-# moved cell, and on the nets of the cells beside them.
-set neighbours [eco_neighbour_nets $changed 0.5]
-set rewired [eco_rewire $nets_before $changed $neighbours]
-puts "ECO revision: $rewired nets to route again, among them [dict size $neighbours] nets of the cells beside the new ones"
+# The nets whose pins changed or belong to a new or moved cell are counted,
+# then every signal wire is removed and the block is routed again on the
+# guides that the database keeps, as in the base's ECO stage. A round that
+# kept the other wires did not converge on this OpenROAD: the router finds
+# 624 M1 and 529 M2 spacing markers on the unchanged routed base database
+# and sweeps the whole die in each iteration (run r14).
+set touched [eco_rewire $nets_before $changed]
+set rewired 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr rewired
+  }
+}
+puts "ECO revision: $touched nets touched by the change; wires of $rewired more nets removed, every signal net is routed again"
+
+# The router's run time sets the stage's length, so it takes 12 of the 15
+# cores; the count is fixed, since the router's result depends on it.
+set_thread_count 12
 
 global_route -end_incremental \
   -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_revision.rpt

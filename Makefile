@@ -372,6 +372,8 @@ ci:
 # SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the
 # figures
 SIGNOFF_ARGS ?=
+# Jobs of the sign-off command; fewer while a router run shares the machine
+SIGNOFF_JOBS ?= 8
 
 signoff:
 	status=0; \
@@ -381,14 +383,14 @@ signoff:
 
 signoff-base: final
 	status=0; \
-	signoff run $(CONFIG) -j 8 $(SIGNOFF_ARGS) --out $(BUILD)/signoff/muskrat_tf || status=1; \
+	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/muskrat_tf || status=1; \
 	$(MAKE) -k check-floorplan four-state clocks || status=1; \
 	$(MAKE) -k vt-share scan-shift scan-shift-full CHECK_DB=$(VIEWS)/final.odb || status=1; \
 	exit $$status
 
 signoff-eco: eco-layout
 	status=0; \
-	signoff run $(ECO_CONFIG) -j 8 $(SIGNOFF_ARGS) --out $(BUILD)/signoff/muskrat_tf_eco || status=1; \
+	signoff run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/muskrat_tf_eco || status=1; \
 	$(MAKE) -k eco-scan-shift || status=1; \
 	$(MAKE) -k vt-share scan-shift-full CHECK_DB=$(ECO_VIEWS)/final.odb CHECK_TAG=_eco || status=1; \
 	exit $$status

@@ -4,7 +4,7 @@
 
 # Trial of an incremental repair round (make eco-repair-trial), after the
 # ECO stage. The filled routed database is read as the router left it, with
-# the extraction that flow/eco.tcl wrote, repaired, legalized with unchanged
+# the extraction of it that flow/eco.tcl wrote (5_4_eco_before.spef), repaired, legalized with unchanged
 # cells locked, routed again on the changed nets and their neighbours' nets,
 # and written as 5_5_eco_repair.odb, which no later stage reads.
 
@@ -33,7 +33,7 @@ proc worst_slack {side} {
 
 define_process_corner -ext_model_index 0 X
 foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco.spef
+  read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco_before.spef
 }
 
 # A routed database that meets setup and hold at both corners, with no

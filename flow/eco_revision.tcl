@@ -352,23 +352,30 @@ if {!$routed} {
 # Routing
 # ------------------------------------------------------------------------------
 
-# The nets whose pins changed or belong to a new or moved cell are counted,
-# then every signal wire is removed and the block is routed again on the
-# guides that the database keeps, as in the base's ECO stage. A round that
-# kept the other wires did not converge on this OpenROAD: the router finds
-# 624 M1 and 529 M2 spacing markers on the unchanged routed base database
-# and sweeps the whole die in each iteration (run r14).
+# The nets whose pins changed or belong to a new or moved cell lose their
+# wires, the two clock leaves that the new flops join among them; then every
+# other signal wire is removed too and the block is routed again on the
+# guides that the database keeps, as in the base's second ECO round. The
+# other clock nets keep their wires, since a clock wire routed again moved
+# the fit SRAMs' arrival by up to 7.6 ps in run r15. A round that kept every
+# unchanged wire did not converge on this OpenROAD: the router finds 624 M1
+# and 529 M2 spacing markers on the unchanged routed base database and
+# sweeps the whole die in each iteration (run r14).
 set touched [eco_rewire $nets_before $changed]
 set rewired 0
+set kept 0
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
   set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr rewired
+  if {$wire eq "NULL"} continue
+  if {[$net getSigType] eq "CLOCK"} {
+    incr kept
+    continue
   }
+  odb::dbWire_destroy $wire
+  incr rewired
 }
-puts "ECO revision: $touched nets touched by the change; wires of $rewired more nets removed, every signal net is routed again"
+puts "ECO revision: $touched nets touched by the change; wires of $rewired more signal nets removed, $kept clock nets kept"
 
 # The router's run time sets the stage's length, so it takes 12 of the 15
 # cores; the count is fixed, since the router's result depends on it.

@@ -102,7 +102,45 @@ router's later iterations, which may rip up any net with a marker, cleared
 them. Iterations 0 and 1 also shared the machine with a CI run (4 jobs)
 and, for 25 minutes, with a sign-off run (see below).
 
-3. Hold buffers
+3. Sign-off
+===========
+
+``make signoff-base SIGNOFF_JOBS=12 SIGNOFF_ARGS=--record`` at commit
+9e9f754 (stages at a671d14; ``signoff/pending`` emptied first), 60 minutes
+for the command, ``build/signoff/muskrat_tf``:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 514 s
+   PASS  clocks       16 of 16 items passed, 1339 s
+   PASS  routing      6 of 6 items passed, 1658 s
+   PASS  drc          3 of 3 items passed, 2067 s
+           note: the deck ran on 180 of the die's 900 windows; --seed draws others
+           note: 58524 markers lie in 17 rules that stock blocks break too, and are not judged
+   PASS  rtl          6 of 6 items passed, 3089 s
+   SIGNOFF PASS muskrat_tf: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Figures of its ``report.json``:
+
+=========================== ============ ============ ============
+Figure                      SS           TT           FF
+=========================== ============ ============ ============
+setup slack, func           +73.1 ps     +195.8 ps    +258.6 ps
+setup slack, shift          +703.4 ps    +773.5 ps    +810.4 ps
+hold slack, func and shift  +9.0 ps      +11.7 ps     +2.3 ps
+clock arrival, clk          431 ps       327 ps       268 ps
+=========================== ============ ============ ============
+
+Clock skew 167 ps, clock slew 45.9 ps, port skew 43.7 ps; power 90.5 mW
+on the workload (SRAMs 74.0 mW, estimates), IR drop 0.65% (4.53 mV);
+utilization 57.53%, cell area 11,117 um2, wire 426,870 um, 663,909 vias;
+DRC 0 markers, router violations 0. ``runs/signoff.csv`` was renewed by
+the run (hold slack -0.030349 ns to +0.002338 ns, setup 0.078152 to
+0.073104 ns, cell area 11,049 to 11,116.7 um2, wire 426,541 to 426,870 um).
+
+OWN_CHECKS
+
+4. Hold buffers
 ===============
 
 ========================== ======== =========================================
@@ -121,7 +159,7 @@ wires kept. Routing every signal wire again needs the 8 ps margin, and
 the first round's clock wires moved the SRAM arrivals, so the two rounds
 took 928. The count is over the budget; this is listed in the README.
 
-4. What was not done
+5. What was not done
 ====================
 
 - The markers that the router finds on an unchanged routed database (run

@@ -22,6 +22,7 @@ r10   fac8b8c GDS, sign-off  +55.4     0          -24.3     0        0     48,41
 r11   cbdc57f global route   +7.8      0          +5.0      0        --    --
 r13   2fa548d GDS, sign-off  +78.2     0          -29.1     0        --    --
 r14   a8863ac ECO route      --        --         --        --       --    --
+r15   a671d14 GDS, sign-off  +73.1     0          +2.3      0        0     --
 ===== ======= ============== ========= ========== ========= ======== ===== ==========
 
 Runs r01 and r02 are at 16 fit lanes, the others at 8. Runs r06 and r08
@@ -35,7 +36,11 @@ sign-off command's figures are in its record. Run r12 was lost with its
 machine during detailed routing. Run r14 is two rounds of an incremental
 hold repair on r13's routed database (runs/r14_eco_round.rst), both
 stopped in detailed routing with 1,166 and 1,427 router markers after the
-second iteration; the base stays at r13.
+second iteration; the base stays at r13. Run r15 closes hold on r13's
+routed database with two repair rounds, each routing the signal wires
+again on the kept guides (runs/r15_hold_rounds.rst); its slack is the
+second round's on extracted parasitics at SS and FF, and its DRC count is
+the sign-off command's.
 The hold misses of r02 and r04 are the fit macros' 50 ps hold requirement
 with ideal clocks, and those of r05 to r09 are after the clock tree at the
 fast corner. The area of r09 is the design area of the CI placement at

@@ -9,55 +9,52 @@ in ASAP7 at 962 MHz with 14 SRAM macros, from hand-written SystemVerilog
 through OpenROAD-flow-scripts with the project's own floorplan, grid, scan
 and clock scripts.
 
-![Routed layout, run r13](runs/r13_routed.png)
+![Routed layout, run r15](runs/r15_routed.png)
 
-The picture is the final database of run r13, drawn by
+The picture is the final database of run r15 (commit a671d14), drawn by
 `scripts/layout_picture.py`: the ten 2048x39 SRAMs along the south edge,
 the four hit banks along the north edge, and the standard cells coloured by
 unit.
 
 ## Status
 
-The design is **not signed off**. Run r13 rebuilt the block from an empty
-build folder to GDS with `make` and ran the whole sign-off command on it
-(runs/r13_closure.rst). Setup is met at every corner in both modes, and
-27 checks pass, among them clocks, electrical limits, routing, LVS, DRC
-(0 markers on the kit's deck, 180 of 900 windows), power, IR drop,
-equivalence, gate simulation, bench, coverage, mutants and the goals. Six
-are not applicable (frozen, antenna, rebuilt, levels, faults, and record,
-whose figures this run wrote to `runs/signoff.csv`). The one miss, in
-`signoff/pending`, is hold after routing, -30.3 ps at SS and TT and
--29.1 ps at FF on 3 to 42 endpoints, which r13's trial of a repair on the
-routed database could not fix: it extracted the database in the repair's
-own session, which drops the router's patches, and the router then met
-597,640 markers. The verdict was
-`SIGNOFF OPEN muskrat_tf (not signed off): 27 passed; open: slack`.
+The base revision is **signed off**: run r15 rebuilt the ECO stage and the
+final database of the block at commit a671d14, reusing run r13's stages
+to detailed routing (their content digests unchanged), and the whole
+sign-off command gave `SIGNOFF PASS muskrat_tf: 28 passed; not applicable:
+frozen, antenna, rebuilt, levels, faults, record` (commit 9e9f754, 60
+minutes at 12 jobs, `build/signoff/muskrat_tf`; figures in
+`runs/signoff.csv`). `signoff/pending` is empty. The ECO revision is not
+signed off (see below), so the delivery as a whole is not.
 
-A first final database of the same run lost the router's patches, because
-the ECO stage wrote it after extraction (37,000 minimum-area and 3,300
-corner-spacing markers, 20 M2 shapes missing from the GDS). Commit 2fa548d
-writes it first, and the final stage and the sign-off run were repeated.
+Run r15 (runs/r15_hold_rounds.rst) closed the hold misses that routing
+had left in run r13 (-30.3 ps at SS and TT, -29.1 ps at FF) in the ECO
+stage, by two repair rounds on the extracted routed database, each
+followed by a route of the block's signal wires on the guides that the
+database keeps. The first round (809 hold buffers, every wire routed
+again, the clock nets' too) left four misses up to -7.8 ps at FF, three at
+fit SRAM inputs whose clock wires the route had moved; the second (119
+buffers, every clock wire kept) met hold in the flow's extracted timing,
++9.0 ps at SS and +2.3 ps at FF, with the router clean after seven
+iterations. The two rounds took 94 and 136 minutes at 12 router threads.
+The hold buffers now number 6,036 in all, over the specification's budget
+of 5,500.
 
-Run r14 (runs/r14_eco_round.rst) takes the hold misses on by an incremental
-round on r13's routed database (`make eco-repair-trial`): 243 hold
-buffers, with the wires of the changed nets and of their neighbours' nets removed and
-routed again while every other net keeps its wires. The router now keeps
-those wires, but each of its iterations sweeps the whole die in about
-43 minutes at 8 threads, and after two iterations 624 M1 and 530 M2
-spacing markers stood in both rounds whatever the new cells' placement,
-with one scan input left without pin access; the router finds the same
-markers on the routed database with nothing changed. The rounds were
-stopped, so r13's figures stand in the table and the hold miss stays
-open. The ECO stage records the extracted timing as in r13, and `make` at
-the newest commit reuses r13's stages.
+The incremental round that keeps every unchanged wire, which the closure
+work asked for (a few hundred buffers routed in under 30 minutes), did not
+converge on this OpenROAD in run r14 and was not run again: it stays as
+`make eco-repair-trial`. Each router iteration sweeps the whole die, and
+the router finds 344 to 649 M1 and about 500 M2 spacing markers on a routed
+database read back with its wires, which its incremental iterations leave
+in place; the second round of r15 met them too on the kept clock wires,
+and its later iterations cleared them.
 
-The ECO revision (`CTRL.SKIP_MARKED`) passes its function checks, and its
-layout stage added its cells to a clock-tree database, but it has not been
-routed: its route takes the same incremental step, which has not
-converged on this block. It has no GDS and no sign-off run. `make views`
-and `make check-views` cover both revisions; the base's views were built
-and read back in r13. Release 1.0 has not been made, since the ECO
-revision has had no whole run.
+The ECO revision (`CTRL.SKIP_MARKED`) passes its function checks, but its
+layout has not been routed: its stage now routes the block again as the
+base's ECO stage does (about 90 minutes), and there was no time left for
+it after the base's rounds and sign-off run. It has no GDS, views or
+sign-off run, and release 1.0 has not been made, since the ECO revision
+has had no whole run.
 
 The RTL is frozen at commit f4f8fb1, the last change to `rtl/`. The core
 was sized from 10,156 um2 of cells, estimated from the synthesized 8-lane
@@ -69,46 +66,47 @@ check). From here on an RTL change needs a reason from a report, a review
 row or a failing test, given in its commit.
 
 The table gives every target against its measured result, with the commit
-and run that produced it. Run r13 built its stages at commits d41565a
-(synthesis to placement), a739078 (clock tree to detailed route) and
-2fa548d (ECO stage and final), each stage keyed by the content of its
-inputs, so `make` at the newest commit reuses all of them. CI (`.ci/run`,
-a clean clone with an empty home) passed at commits 5610fcd in 36 minutes,
-6660ab2 in 35 and 5b7a5e1 in 39 (beside a router run at 8 threads).
+and run that produced it. Run r15 built its ECO stage at commits 648783a
+(first round) and a671d14 (second round and final), on run r13's stages at
+d41565a (synthesis to placement) and a739078 (clock tree to detailed
+route); each stage is keyed by the content of its inputs, so `make` at the
+newest commit reuses all of them. CI (`.ci/run`, a clean clone with an
+empty home) passed at commits 5610fcd in 36 minutes, 6660ab2 in 35,
+5b7a5e1 in 39 and a671d14 in 40 (the last two beside a router run).
 
 | Target | Limit | Measured | Commit, run | State |
 |---|---|---|---|---|
-| Core clock at SS, 5% OCV, 30 ps uncertainty | setup slack >= 0 | +78.2 ps SS, +214.4 ps TT, +271.7 ps FF; shift +701.3 ps SS; TNS 0 | 2fa548d, r13 | closed |
-| Hold at every corner, FF included | >= 0 | -30.3 ps SS (3 endpoints), -30.3 ps TT (5), -29.1 ps FF (42), both modes | 2fa548d, r13 | open: pending row |
-| Hold buffers | 5,500 (specification section 10, derived again) | 4,468 after the tree, 640 at global route, 5,108 in all | a739078, r13 | closed against the new budget |
-| One-cycle hit-search loop | met in one cycle, one bank read a step | setup met after routing; assertion and trace pass in the bench | 2fa548d, r13 | closed |
-| Sustained rate | at most 34 cycles a track (8 lanes) | 33.99 | 2fa548d, r13 bench | closed |
-| Die area | at most 84,874 um2 | 84,873 um2 (291.33 um square) | 2fa548d, r13 | closed |
-| Logic cells | plan 52,000, size bar 78,000 | 61,623 at 8 lanes | 2fa548d, r13 | closed (size check) |
+| Core clock at SS, 5% OCV, 30 ps uncertainty | setup slack >= 0 | +73.1 ps SS, +195.8 ps TT, +258.6 ps FF; shift +703.4 ps SS; TNS 0 | a671d14, r15 | closed |
+| Hold at every corner, FF included | >= 0 | +9.0 ps SS, +11.7 ps TT, +2.3 ps FF, both modes (sign-off); -30.3/-30.3/-29.1 ps in r13 before the ECO rounds | a671d14, r15 | closed |
+| Hold buffers | 5,500 (specification section 10, derived again) | 4,468 after the tree, 640 at global route, 809 and 119 in the two ECO rounds, 6,036 in all | a671d14, r15 | open: 536 over the budget |
+| One-cycle hit-search loop | met in one cycle, one bank read a step | setup met after routing; assertion and trace pass in the bench | a671d14, r15 | closed |
+| Sustained rate | at most 34 cycles a track (8 lanes) | 33.99 | a671d14, r15 bench | closed |
+| Die area | at most 84,874 um2 | 84,873 um2 (291.33 um square) | a671d14, r15 | closed |
+| Logic cells | plan 52,000, size bar 78,000 | 61,623 at 8 lanes | a671d14, r15 | closed (size check) |
 | Starting utilization | 56% | 55.66% placed | d41565a, r13 | closed |
 | SLVT share | at most 35% of cells | 21.89% of 72,504 cells after routing | 2fa548d, r13 | closed |
-| Utilization, cell area | 56% starting | 57.45% after routing, cell area 11,049 um2, wire 426,541 um | 2fa548d, r13 | measured |
+| Utilization, cell area | 56% starting | 57.53% after routing, cell area 11,117 um2, wire 426,870 um | a671d14, r15 | measured |
 | Floorplan, scan and port-buffer targets | pin sides, macro row, chains within 10%, a buffer at every port | pass; chains 758 to 759 and 91; fails on each of 7 damaged copies | d41565a, r13 | closed |
-| Port-register clock offset | within 52.0 ps of the mean | 44.5 ps SS, 17.7 ps FF after routing (own report); sign-off clocks pass | 2fa548d, r13 | closed |
-| Clock pins on trunk nets, clock slew | none; at most 60 ps | none (5 moved to leaves at the tree); sign-off clocks pass | 2fa548d, r13 | closed |
-| Capacitance, slew, port buffers | within Liberty, a buffer at every port | sign-off electrical pass | 2fa548d, r13 | closed |
-| Clock skew and insertion | reported | 165 ps skew and 430 ps mean at SS, 126 ps and 268 ps at FF | 2fa548d, r13 | measured |
-| Testbench, workload trace, coverage, mutants | pass | bench 14 of 14, coverage and mutants pass (two known survivors) | 2fa548d, r13 | closed |
-| Gate simulation, equivalence, size, structure, crossings | pass | pass on the final netlist | 2fa548d, r13 | closed |
-| DRC, routing | clean | 0 markers on the kit deck (180 of 900 windows; 58,382 markers in 17 rules that stock blocks break, not judged); routing pass (router's checker afresh, opens, shorts) | 2fa548d, r13 | closed |
-| LVS | clean | pass (metal and vias traced to the cells' pins; the kit has no LVS deck) | 2fa548d, r13 | closed |
-| IR drop, power | 3% per rail; workload power | 0.65% (4.53 mV) static; 90.5 mW on the workload, of which 74.0 mW SRAMs | 2fa548d, r13 | closed (estimates) |
+| Port-register clock offset | within 52.0 ps of the mean | 43.7 ps SS, 17.5 ps FF after routing (own report, `make clocks`); sign-off clocks pass | a671d14, r15 | closed |
+| Clock pins on trunk nets, clock slew | none; at most 60 ps | none (own report, and it fails on a copy with a trunk sink); clock slew 45.9 ps; sign-off clocks pass | a671d14, r15 | closed |
+| Capacitance, slew, port buffers | within Liberty, a buffer at every port | sign-off electrical pass | a671d14, r15 | closed |
+| Clock skew and insertion | reported | 167 ps skew and 431 ps mean at SS, 268 ps mean at FF (sign-off); clock slew 45.9 ps | a671d14, r15 | measured |
+| Testbench, workload trace, coverage, mutants | pass | bench 14 of 14, coverage (lines 99.6%, branches 98.6%) and mutants (96.7%, control 95.0%) pass, two known survivors | a671d14, r15 | closed |
+| Gate simulation, equivalence, RTL, size, structure, crossings | pass | pass on the final netlist | a671d14, r15 | closed |
+| DRC, routing | clean | 0 markers on the kit deck (180 of 900 windows; 58,524 markers in 17 rules that stock blocks break, not judged); routing pass (router's checker afresh, opens, shorts) | a671d14, r15 | closed |
+| LVS | clean | pass (metal and vias traced to the cells' pins; the kit has no LVS deck) | a671d14, r15 | closed |
+| IR drop, power | 3% per rail; workload power | 0.65% (4.53 mV) static; 90.5 mW on the workload, of which 74.0 mW SRAMs | a671d14, r15 | closed (estimates) |
 | Scan shift, four-state reset run | pass | all 17 chains shift on the full final netlist and on the reduced one; four-state pass; each fails on its damaged copy | 2fa548d, r13 | closed |
-| Detailed routing | clean, in reasonable time | 0 violations after 7 iterations, 127 min at 8 threads, 30.2 GB | a739078, r13 | closed; run time open |
+| Detailed routing | clean, in reasonable time | 0 violations; the ECO rounds' routes of every signal wire took 82 and 126 min at 12 threads (r13's first route 127 min at 8), 32.8 GB peak | a671d14, r15 | closed; run time open |
 | Repair on the routed database | a few hundred buffers routed in 30 min | 243 buffers, 2,263 nets routed again; pin access 9 min, then about 43 min an iteration; 4,590 markers after the first iteration, 1,427 after the second, of them 624 M1 and 530 M2 spacing markers that stood in both rounds; stopped | a8863ac, r14 | open |
-| Whole sign-off run, base | SIGNOFF PASS | SIGNOFF OPEN muskrat_tf (not signed off): 27 passed; open: slack | 2fa548d, r13 | open: hold |
-| ECO revision | SIGNOFF PASS | lock, design, bench, coverage and mutants pass on its RTL (29 of 30 mutants); layout stage not routed, no GDS, views or sign-off run | 6081059 | open |
-| Hand-off views, base | built and read back | GDS, LEF, Liberty and SPEF at three corners, netlist, SDC of both modes built from the final database in 6 minutes; read back: VIEWS CHECK PASS, and each of 4 damaged copies fails | 2fa548d, r13 | closed for the base |
+| Whole sign-off run, base | SIGNOFF PASS | SIGNOFF PASS muskrat_tf: 28 passed; 6 not applicable | 9e9f754 (stages a671d14), r15 | closed |
+| ECO revision | SIGNOFF PASS | lock, design, bench, coverage and mutants pass on its RTL (29 of 30 mutants); layout stage started on r15's final database and not finished in the session, no GDS, views or sign-off run | a9402e4 | open |
+| Hand-off views, base | built and read back | GDS, LEF, Liberty and SPEF at three corners, netlist, SDC of both modes built from r15's final database (18 minutes with the check); read back: VIEWS CHECK PASS, and each of 4 damaged copies fails | a671d14, r15 | closed for the base |
 
 The sign-off command is run on each revision's final database by
-`make signoff`; in run r13 its parts were started by hand side by side
-(the command with `--record`, then the own checks), as the target runs
-them. CI takes 31 to 39 minutes: synthesis 5, floorplan 2.5, placement 14,
+`make signoff`; in run r15 the base's part ran as `make signoff-base
+SIGNOFF_JOBS=12 SIGNOFF_ARGS=--record` (the command, then the own checks).
+CI takes 31 to 40 minutes: synthesis 5, floorplan 2.5, placement 14,
 then the early sign-off checks 2.5, the floorplan check with its seven
 damaged copies 3 and the scan shift with its cut copy 4.5; the bench,
 mutants and four-state run go side by side with synthesis.
@@ -119,30 +117,41 @@ Lock, design, bench, coverage and mutants pass on it, and its workload run
 reproduces the base's recorded trace. Its layout stage (`make eco-layout`)
 maps the patch from the two synthesis netlists (`eco/patch_cells.py`) and
 adds the cells to the base's final database with every base cell locked
-(`flow/eco_revision.tcl`). On a clock-tree database of the current
-placement it added 95 cells and moved or resized none, and the scan shift
-passed with the new flops in chains 4 and 12. Its incremental route meets
-the same router behaviour as the base's repair and has not been run.
+(`flow/eco_revision.tcl`), then routes every signal wire again on the kept
+guides with the clock nets' wires kept, as the base's second ECO round
+does. On r15's final database it added 95 cells (2 flops, each on a clock
+leaf of its own branch and in the nearest scan chain), removed 22 whose
+outputs were no longer read, and moved or resized none; its route was
+started at the end of the session and had not finished when the session
+closed.
 
 ## Open items and known weaknesses
 
-- Hold after routing misses by up to 30 ps on a few endpoints: the scan
-  link from the reset synchronizer's last stage to `u_fit/chip_enable[2]`,
-  the fit's enable registers and the fit SRAMs' write enables. Their clocks
-  come over buffer-pair wires of up to 233 um, whose extracted delay
-  differs from the global-route estimate, while the twenty endpoints that
-  global route held at its margin came out 1 to 16 ps better extracted
-  (runs/r13_closure.rst, section 5).
-- The repair round on the routed database routes only the nets that lost
-  their wires through the router's first three iterations, but each
-  iteration sweeps the whole die (about 43 minutes at 8 threads, 29 GB),
-  so a round costs as much as a full route. The router finds 624 M1 and
-  529 M2 spacing markers on r13's routed database with nothing changed
-  (fillers removed, as in the rounds), which the sign-off routing check
-  and DRC do not find on the final database; the same markers stood in
-  both rounds of run r14, and 649 M1 and 529 M2 with the fillers kept, so
-  they come from the router's reading of a routed database. The ECO revision's
-  routing depends on the same step.
+- The ECO revision has no routed layout, views or sign-off run, and
+  release 1.0 has not been made. Its layout stage (`make eco-layout`) was
+  started on run r15's final database at the end of the session.
+- Hold after routing is met only by two repair rounds in the ECO stage,
+  each of which routes every signal wire of the block again (82 and 126
+  minutes at 12 threads): the margins before routing still leave misses
+  of up to 30 ps (run r13), at the scan link from the reset synchronizer
+  to `u_fit/chip_enable[2]`, the fit's enable registers and the fit SRAMs'
+  write enables, whose clocks come over buffer-pair wires of up to 233 um.
+  The worst sign-off hold slack is +2.3 ps at FF.
+- Hold buffers: 6,036 in all, 536 over the specification's budget of
+  5,500; the two ECO rounds added 928 at an 8 ps margin, which covers the
+  spread of a route of every signal wire, where the budget assumed an
+  incremental repair of about 250.
+- The incremental repair round that keeps every unchanged wire (the
+  closure work's target: a few hundred buffers routed in under 30 minutes)
+  is not met. On this OpenROAD each router iteration sweeps the whole die
+  (about 30 minutes at 12 threads), and the router finds several hundred M1
+  and M2 spacing markers on wires read back from a routed database, which
+  its first three (incremental) iterations leave in place: 624 M1 and 529
+  M2 on r13's unchanged database (run r14), and 344 M1 and 501 M2 on the
+  kept clock wires of r15's second round, cleared by its later iterations.
+  Their positions were not written (a check with the router's checker
+  needed about 20 GB and was stopped). `make eco-repair-trial` keeps the
+  round.
 - Detailed routing takes about two hours at 8 threads and 30 GB, most of
   it on M2 violations at the cells' pins. Lowering the global-route
   capacity of M2 and M3 moved the first iteration from 16,097 to 15,253
@@ -159,7 +168,7 @@ the same router behaviour as the base's repair and has not been run.
   the sign-off target the full one.
 - The workload's cycles per track is an average over the steady state, not
   a check of every 34-cycle window.
-- CI takes 31 to 39 minutes against an aim of 20. The ECO runs are not part
+- CI takes 31 to 40 minutes against an aim of 20. The ECO runs are not part
   of `make ci`.
 - The ECO run that writes `SKIP_MARKED` during an event relies on margins:
   the write waits behind an APB read (about 8 `pclk` cycles), so that the
@@ -204,7 +213,7 @@ and the installed `signoff` command, which is the project's sign-off.
 | `make bench` | lock, design and testbench checks on the RTL |
 | `make mutants` | mutants and coverage |
 | `make synth`, `make floorplan`, `make place` | flow stages; each reruns when the content of its inputs changes |
-| `make cts`, `make grt`, `make route`, `make eco`, `make final` | clock tree, global route with hold repair, detailed route and fill, extracted timing of the routed database, final database, GDS and netlist |
+| `make cts`, `make grt`, `make route`, `make eco`, `make final` | clock tree, global route with hold repair, detailed route and fill, two hold repair rounds on the extracted routed database (each routing the signal wires again), final database, GDS and netlist |
 | `make eco-repair-trial` | incremental hold repair round on the routed database (new cells legalized with the rest locked, changed and neighbouring nets routed again); its result is not used, since its route did not converge in run r14 |
 | `make hold-classes` | clock skew by branch and hold buffers by class on the tree's database, and the same check failing on a damaged copy |
 | `make signoff` | for each revision (`signoff-base`, `signoff-eco`), the whole sign-off run on its final layout, then the project's own checks on it; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |

@@ -138,7 +138,28 @@ DRC 0 markers, router violations 0. ``runs/signoff.csv`` was renewed by
 the run (hold slack -0.030349 ns to +0.002338 ns, setup 0.078152 to
 0.073104 ns, cell area 11,049 to 11,116.7 um2, wire 426,541 to 426,870 um).
 
-OWN_CHECKS
+The same target then ran the project's own checks on the final database:
+floorplan and scan targets (FLOORPLAN CHECK PASS, and each damaged copy
+fails), clock-gate model and four-state reset run (pass, and fail with a
+reset removed), clock report (pass, below; fails on a copy with a sink on
+a trunk net), SLVT share (21.62% of 73,432 cells, SLVT 15,873 and LVT
+57,559; fails at a 10% limit) and the scan shift through all 17 chains on
+the reduced netlist (pass; fails with chain 7 cut). The full
+netlist's scan shift (73,708 of 259,946 cells kept, 131 cell models)
+passed through all 17 chains and fails with chain 7 cut. The whole target
+took 76 minutes and ended without error.
+
+.. code-block:: text
+
+   clock  corner registers    min_ps   mean_ps    max_ps  skew_ps  ports  offset_ps bound_ps  result
+   clk    slow       12130     380.1     431.0     546.8    166.7    573       43.7     52.0  pass
+   clk    fast       12130     234.3     268.3     361.4    127.1    573       17.5     52.0  pass
+   clock pins on trunk nets: 0
+   CLOCK REPORT PASS
+
+The base's hand-off views were built from this final database and read
+back (``make base-views base-check-views``, 18 minutes): VIEWS CHECK PASS,
+and each of the four damaged copies fails.
 
 4. Hold buffers
 ===============
@@ -174,3 +195,9 @@ took 928. The count is over the budget; this is listed in the README.
   second round's router and stopped after 7 checks had passed (size, design,
   structure, placement, crossings, LVS, equivalence), since the two together
   left 3 GB of the machine's 47 free.
+- The ECO revision's layout stage (``make eco-layout``, commit a9402e4)
+  was started on this run's final database after the sign-off command had
+  passed. It added 95 cells (2 flops), removed 22 whose outputs were no
+  longer read, and moved or resized none; its route was still in its
+  first iteration when the session's records were written, so the ECO
+  revision has no GDS, views or sign-off run from this run.

@@ -84,9 +84,9 @@ empty home) passed at commits 5610fcd in 36 minutes, 6660ab2 in 35,
 | Die area | at most 84,874 um2 | 84,873 um2 (291.33 um square) | a671d14, r15 | closed |
 | Logic cells | plan 52,000, size bar 78,000 | 61,623 at 8 lanes | a671d14, r15 | closed (size check) |
 | Starting utilization | 56% | 55.66% placed | d41565a, r13 | closed |
-| SLVT share | at most 35% of cells | 21.89% of 72,504 cells after routing | 2fa548d, r13 | closed |
+| SLVT share | at most 35% of cells | 21.62% of 73,432 cells after routing (own check; fails at a 10% limit) | a671d14, r15 | closed |
 | Utilization, cell area | 56% starting | 57.53% after routing, cell area 11,117 um2, wire 426,870 um | a671d14, r15 | measured |
-| Floorplan, scan and port-buffer targets | pin sides, macro row, chains within 10%, a buffer at every port | pass; chains 758 to 759 and 91; fails on each of 7 damaged copies | d41565a, r13 | closed |
+| Floorplan, scan and port-buffer targets | pin sides, macro row, chains within 10%, a buffer at every port | pass (rerun in r15's sign-off target); chains 758 to 759 and 91; fails on each of 7 damaged copies | d41565a, r13; rerun on r15 | closed |
 | Port-register clock offset | within 52.0 ps of the mean | 43.7 ps SS, 17.5 ps FF after routing (own report, `make clocks`); sign-off clocks pass | a671d14, r15 | closed |
 | Clock pins on trunk nets, clock slew | none; at most 60 ps | none (own report, and it fails on a copy with a trunk sink); clock slew 45.9 ps; sign-off clocks pass | a671d14, r15 | closed |
 | Capacitance, slew, port buffers | within Liberty, a buffer at every port | sign-off electrical pass | a671d14, r15 | closed |
@@ -96,7 +96,7 @@ empty home) passed at commits 5610fcd in 36 minutes, 6660ab2 in 35,
 | DRC, routing | clean | 0 markers on the kit deck (180 of 900 windows; 58,524 markers in 17 rules that stock blocks break, not judged); routing pass (router's checker afresh, opens, shorts) | a671d14, r15 | closed |
 | LVS | clean | pass (metal and vias traced to the cells' pins; the kit has no LVS deck) | a671d14, r15 | closed |
 | IR drop, power | 3% per rail; workload power | 0.65% (4.53 mV) static; 90.5 mW on the workload, of which 74.0 mW SRAMs | a671d14, r15 | closed (estimates) |
-| Scan shift, four-state reset run | pass | all 17 chains shift on the full final netlist and on the reduced one; four-state pass; each fails on its damaged copy | 2fa548d, r13 | closed |
+| Scan shift, four-state reset run | pass | all 17 chains shift on the full final netlist and on the reduced one; four-state pass; each fails on its damaged copy | a671d14, r15 | closed |
 | Detailed routing | clean, in reasonable time | 0 violations; the ECO rounds' routes of every signal wire took 82 and 126 min at 12 threads (r13's first route 127 min at 8), 32.8 GB peak | a671d14, r15 | closed; run time open |
 | Repair on the routed database | a few hundred buffers routed in 30 min | 243 buffers, 2,263 nets routed again; pin access 9 min, then about 43 min an iteration; 4,590 markers after the first iteration, 1,427 after the second, of them 624 M1 and 530 M2 spacing markers that stood in both rounds; stopped | a8863ac, r14 | open |
 | Whole sign-off run, base | SIGNOFF PASS | SIGNOFF PASS muskrat_tf: 28 passed; 6 not applicable | 9e9f754 (stages a671d14), r15 | closed |
@@ -161,6 +161,12 @@ closed.
   the skew between gated branches and the free tree (62 ps spread of
   branch means at SS) and the port budgets' minimum input delay of 0
   account for 85% of them, and neither was changed.
+- The ECO scripts repeat code: the repair, counting and rewiring steps of
+  `flow/eco.tcl`, `flow/eco_second.tcl`, `flow/eco_repair.tcl` and
+  `flow/eco_revision.tcl` share runs of 6 to 38 lines (the `duplicates`
+  tool lists five pairs). They were not merged into `flow/eco_route.tcl`,
+  since that would change the inputs of the ECO stages of run r15 and
+  route the block twice again.
 - Two mutants survive that no input allowed by the interface can show
   (runs/r08).
 - The scan shift simulations have zero delay, so they show the chains'

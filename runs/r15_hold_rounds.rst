@@ -106,7 +106,7 @@ and, for 25 minutes, with a sign-off run (see below).
 ===========
 
 ``make signoff-base SIGNOFF_JOBS=12 SIGNOFF_ARGS=--record`` at commit
-9e9f754 (stages at a671d14; ``signoff/pending`` emptied first), 60 minutes
+9e9f754 (stages at a671d14; ``signoff/pending`` emptied first), 52 minutes
 for the command, ``build/signoff/muskrat_tf``:
 
 .. code-block:: text

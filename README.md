@@ -22,7 +22,7 @@ The base revision is **signed off**: run r15 rebuilt the ECO stage and the
 final database of the block at commit a671d14, reusing run r13's stages
 to detailed routing (their content digests unchanged), and the whole
 sign-off command gave `SIGNOFF PASS muskrat_tf: 28 passed; not applicable:
-frozen, antenna, rebuilt, levels, faults, record` (commit 9e9f754, 60
+frozen, antenna, rebuilt, levels, faults, record` (commit 9e9f754, 52
 minutes at 12 jobs, `build/signoff/muskrat_tf`; figures in
 `runs/signoff.csv`). `signoff/pending` is empty. The ECO revision is not
 signed off (see below), so the delivery as a whole is not.

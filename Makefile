@@ -95,7 +95,14 @@ FINAL_INPUTS = flow/final_timing.tcl
 VIEWS_INPUTS = flow/views.tcl constraints/shift.sdc
 
 CTS_DIGEST   := $(call digest_code,$(PLACE_DIGEST),$(CTS_INPUTS))
-ECO_DIGEST   := $(call digest_code,$(CTS_DIGEST),$(ECO_INPUTS))
+# The first detailed route sets the rebuild's length, so it takes 14 of the
+# 15 cores, with nothing beside it; the count is fixed, since the router's
+# result depends on it.
+ROUTE_CORES  = 14
+# The router's thread count sets its result, so it counts in the digest
+# of the routed database (ROUTE_CORES, above).
+ROUTE_DIGEST := $(firstword $(shell echo '$(CTS_DIGEST) route cores $(ROUTE_CORES)' | sha256sum))
+ECO_DIGEST   := $(call digest_code,$(ROUTE_DIGEST),$(ECO_INPUTS))
 # The held round's margin (ps) and buffer limit (%) are its settings, so
 # they count in its digest
 HELD_MARGIN  = 5
@@ -122,11 +129,11 @@ $(STAMPS)/grt.$(CTS_DIGEST): $(STAMPS)/cts.$(CTS_DIGEST)
 	cp $(RESULTS)/5_1_grt.odb $(VIEWS)/grt.odb
 	touch $@
 
-route: $(STAMPS)/route.$(CTS_DIGEST)
+route: $(STAMPS)/route.$(ROUTE_DIGEST)
 
-$(STAMPS)/route.$(CTS_DIGEST): $(STAMPS)/grt.$(CTS_DIGEST)
+$(STAMPS)/route.$(ROUTE_DIGEST): $(STAMPS)/grt.$(CTS_DIGEST)
 	rm -f $(STAMPS)/route.* $(STAMPS)/eco.* $(STAMPS)/final.* $(STAMPS)/views.*
-	$(BACKEND) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(BACKEND) NUM_CORES=$(ROUTE_CORES) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	cp $(RESULTS)/5_route.odb $(VIEWS)/routed.odb
 	touch $@
 
@@ -167,7 +174,7 @@ endef
 # log's last line is checked.
 eco: $(STAMPS)/eco.$(ECO_DIGEST)
 
-$(STAMPS)/eco.$(ECO_DIGEST): $(STAMPS)/route.$(CTS_DIGEST)
+$(STAMPS)/eco.$(ECO_DIGEST): $(STAMPS)/route.$(ROUTE_DIGEST)
 	rm -f $(STAMPS)/eco.* $(STAMPS)/final.* $(STAMPS)/views.*
 	rm -f $(RESULTS)/5_4_eco_before.spef
 	$(BACKEND) run RUN_SCRIPT=flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract \
@@ -360,7 +367,7 @@ eco-repair-trial-release-signoff:
 	signoff run $(CONFIG) --only drc,slack -j 4 -D stage=trial_release -D layout=trial_release \
 	  --out $(BUILD)/signoff/trial_release
 
-eco-repair-trial-route: $(STAMPS)/route.$(CTS_DIGEST)
+eco-repair-trial-route: $(STAMPS)/route.$(ROUTE_DIGEST)
 	$(call eco_round,5_5_eco_route,5_3_fillcell.odb,,8,2)
 
 eco-repair-trial: $(STAMPS)/held.$(HELD_DIGEST)

@@ -21,9 +21,9 @@ load_design 5_3_fillcell.odb 5_route.sdc
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 
-# The router's run time sets the stage's length, so it takes 12 of the 15
+# The router's run time sets the stage's length, so it takes 14 of the 15
 # cores; the count is fixed, since the router's result depends on it.
-set_thread_count 12
+set_thread_count 14
 
 # The database as the router left it; a repair below writes over it
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb

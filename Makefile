@@ -523,6 +523,24 @@ hold-classes:
 	grep -q "^HOLD CLASSES FAIL" $(LOGS)/4_hold_classes_bad.log
 	grep -q "^HOLD CLASSES PASS" $(LOGS)/4_hold_classes.log
 
+# Hold slack of the routed database on placement estimates and extracted,
+# split into clock and data parts (scripts/hold_estimates.tcl). Serial STA
+# queries, so two threads.
+HOLD_ESTIMATES_DB    ?= 5_3_fillcell.odb
+HOLD_ESTIMATES_SPEF  ?= 5_4_eco_before.spef
+HOLD_ESTIMATES_SDC   ?= 5_route.sdc
+HOLD_ESTIMATES_LIMIT ?= 15
+
+.PHONY: hold-estimates
+
+hold-estimates:
+	rm -f $(LOGS)/5_hold_estimates.log
+	-$(BACKEND) run NUM_CORES=2 RUN_SCRIPT=scripts/hold_estimates.tcl RUN_LOG_NAME_STEM=5_hold_estimates \
+	  HOLD_ESTIMATES_DB=$(HOLD_ESTIMATES_DB) HOLD_ESTIMATES_SPEF=$(HOLD_ESTIMATES_SPEF) \
+	  HOLD_ESTIMATES_SDC=$(HOLD_ESTIMATES_SDC) \
+	  HOLD_ESTIMATES_LIMIT=$(HOLD_ESTIMATES_LIMIT)
+	grep -q "^Hold estimates complete" $(LOGS)/5_hold_estimates.log
+
 # Picture of a placed or routed database: macros, cells by unit and pins
 PYTHON_EXE ?= python3
 DATABASE   ?= $(VIEWS)/routed.odb

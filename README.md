@@ -236,7 +236,10 @@ violation (91 minutes on r15's database in run r16).
   patches left on a special net, and may extend held boxes of shape type
   NONE by half a width, so its picture of the held wires can differ from
   the layout. Held nets kept as regular wiring of type FIXED (checked,
-  never ripped up) is the best-supported fix; it was not tried.
+  never ripped up) looked like the next fix from that reading, but the
+  sign-off command's notes on closing (ECO entries) report that this
+  router also moves neighbours' and clock trunks' wires whatever their
+  wire type or dont_touch setting, so it was not tried.
 - Detailed routing takes about two hours at 8 threads and 30 GB, most of
   it on M2 violations at the cells' pins. Lowering the global-route
   capacity of M2 and M3 moved the first iteration from 16,097 to 15,253

@@ -6,8 +6,9 @@
 #   make hold-estimates [HOLD_ESTIMATES_DB=5_3_fillcell.odb HOLD_ESTIMATES_SPEF=5_4_eco_before.spef]
 #
 # Hold slack of every endpoint under HOLD_ESTIMATES_LIMIT ps (extracted, at
-# either corner) is read twice, with placement estimates for every net (as
-# the repair after the tree sees it) and with the extraction. Each path is
+# either corner) is read with the extraction, with placement estimates for
+# every net (as the repair after the tree sees it) and with global-route
+# estimates (as the repair after global routing sees it). Each path is
 # split into launch clock arrival, data delay and required time, so that the
 # change of slack between the two can be laid on the clock or the data.
 # A third figure combines the estimate's data delay with the extraction's
@@ -84,22 +85,33 @@ foreach corner $::env(CORNERS) {
 }
 
 # ------------------------------------------------------------------------------
-# The same endpoints on placement estimates
+# The same endpoints on placement and global-route estimates
 # ------------------------------------------------------------------------------
 
+# The global-route estimate needs the database's guides; without them that
+# kind is left out and said so.
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_wire_rc -clock -layer M5
-estimate_parasitics -placement
+
+set kinds {placement}
+if {[grt::have_routes]} {
+  lappend kinds global_routing
+} else {
+  puts "Hold estimates: no global routes in the database, global_routing left out"
+}
 
 set estimated [dict create]
-foreach corner $::env(CORNERS) {
-  set scene [sta::find_scene $corner]
-  foreach pin $endpoints {
-    set parts [path_parts $pin $scene]
-    if {![llength $parts]} {
-      fail "hold_estimates: no estimated hold path to $pin at $corner"
+foreach kind $kinds {
+  estimate_parasitics -$kind
+  foreach corner $::env(CORNERS) {
+    set scene [sta::find_scene $corner]
+    foreach pin $endpoints {
+      set parts [path_parts $pin $scene]
+      if {![llength $parts]} {
+        fail "hold_estimates: no hold path to $pin at $corner on $kind estimates"
+      }
+      dict set estimated $kind $corner $pin $parts
     }
-    dict set estimated $corner $pin $parts
   }
 }
 
@@ -115,35 +127,37 @@ proc percentile {values fraction} {
 }
 
 set stream [open $table w]
-puts $stream "# endpoint corner slack_estimated slack_extracted slack_clock_extracted d_launch d_data d_required (ps)"
-foreach corner $::env(CORNERS) {
-  set changes {launch {} data {} required {} slack {} mixed {}}
-  set under {estimated 0 extracted 0 mixed 0}
-  foreach pin $endpoints {
-    lassign [dict get $estimated $corner $pin] launch_e data_e required_e slack_e
-    lassign [dict get $extracted $corner $pin] launch_x data_x required_x slack_x
-    set mixed [expr {$launch_x + $data_e - $required_x}]
-    set d_launch   [expr {$launch_x - $launch_e}]
-    set d_data     [expr {$data_x - $data_e}]
-    set d_required [expr {$required_x - $required_e}]
-    puts $stream [format "%s %s %.1f %.1f %.1f %.1f %.1f %.1f" $pin $corner \
-      $slack_e $slack_x $mixed $d_launch $d_data $d_required]
-    dict lappend changes launch $d_launch
-    dict lappend changes data $d_data
-    dict lappend changes required $d_required
-    dict lappend changes slack [expr {$slack_x - $slack_e}]
-    dict lappend changes mixed [expr {$slack_x - $mixed}]
-    foreach {name value} [list estimated $slack_e extracted $slack_x mixed $mixed] {
-      if {$value < 0} {
-        dict incr under $name
+puts $stream "# endpoint estimate corner slack_estimated slack_extracted slack_clock_extracted d_launch d_data d_required (ps)"
+foreach kind $kinds {
+  foreach corner $::env(CORNERS) {
+    set changes {launch {} data {} required {} slack {} mixed {}}
+    set under {estimated 0 extracted 0 mixed 0}
+    foreach pin $endpoints {
+      lassign [dict get $estimated $kind $corner $pin] launch_e data_e required_e slack_e
+      lassign [dict get $extracted $corner $pin] launch_x data_x required_x slack_x
+      set mixed [expr {$launch_x + $data_e - $required_x}]
+      set d_launch   [expr {$launch_x - $launch_e}]
+      set d_data     [expr {$data_x - $data_e}]
+      set d_required [expr {$required_x - $required_e}]
+      puts $stream [format "%s %s %s %.1f %.1f %.1f %.1f %.1f %.1f" $pin $kind $corner \
+        $slack_e $slack_x $mixed $d_launch $d_data $d_required]
+      dict lappend changes launch $d_launch
+      dict lappend changes data $d_data
+      dict lappend changes required $d_required
+      dict lappend changes slack [expr {$slack_x - $slack_e}]
+      dict lappend changes mixed [expr {$slack_x - $mixed}]
+      foreach {name value} [list estimated $slack_e extracted $slack_x mixed $mixed] {
+        if {$value < 0} {
+          dict incr under $name
+        }
       }
     }
-  }
-  puts [format "Hold estimates %s: endpoints under 0 ps: estimated %d, extracted %d, with extracted clocks %d" \
-    $corner [dict get $under estimated] [dict get $under extracted] [dict get $under mixed]]
-  dict for {name values} $changes {
-    puts [format "Hold estimates %s: %-8s change 5%% %7.1f  median %7.1f  95%% %7.1f ps" $corner $name \
-      [percentile $values 0.05] [percentile $values 0.5] [percentile $values 0.95]]
+    puts [format "Hold estimates %s %s: endpoints under 0 ps: estimated %d, extracted %d, with extracted clocks %d" \
+      $kind $corner [dict get $under estimated] [dict get $under extracted] [dict get $under mixed]]
+    dict for {name values} $changes {
+      puts [format "Hold estimates %s %s: %-8s change 5%% %7.1f  median %7.1f  95%% %7.1f ps" $kind $corner $name \
+        [percentile $values 0.05] [percentile $values 0.5] [percentile $values 0.95]]
+    }
   }
 }
 close $stream

@@ -171,3 +171,72 @@ by the kernel's out-of-memory killer at 20:47, in the router's second
 iteration (32.2 GB resident), when the base's release run and views
 were started beside it. It was started again at 21:09 with only the
 release run's last check beside it.
+The second run (21:09 to 21:59, ``6_0_eco_revision.log``) repeated run
+r19's stage exactly:
+
+.. code-block:: text
+
+   ECO revision: 95 cells added, 2 of them flops, 22 removed, 0 moved, 0 resized
+   ECO revision: 213 nets touched by the change; wires of 71415 more signal nets removed, 2213 clock nets kept
+   ECO revision: 0 hold buffers on the new nets
+   [INFO DRT-0199]   Number of violations = 15171.    (iteration 0, 12.0 min)
+   [INFO DRT-0199]   Number of violations = 0.        (iteration 4)
+   [INFO DRT-0267] cpu time = 06:42:24, elapsed time = 00:37:46, memory = 29101.77 (MB), peak = 32987.48 (MB)
+   Timing slow  setup worst     75.7 ps  total        0.0 ps   (final report, extracted)
+   Timing slow  hold  worst     12.5 ps  total        0.0 ps
+   Timing fast  setup worst    265.7 ps  total        0.0 ps
+   Timing fast  hold  worst      1.1 ps  total        0.0 ps
+
+The router took 38 minutes at 12 threads (111 minutes in run r19 on the
+machine before).
+
+``make signoff-eco SIGNOFF_JOBS=8 SIGNOFF_ARGS=--record`` at commit
+92e4b64 (21:59 to 22:26 for the command, beside the revision's views):
+
+.. code-block:: text
+
+   PASS  frozen       5 of 5 items passed, 173 s
+           note: clock_tree: frozen.except allows 2 changes
+   SIGNOFF PASS muskrat_tf_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Its figures equal run r19's, so ``runs/signoff.csv`` is unchanged again:
+
+=========================== ============ ============ ============
+Figure                      SS           TT           FF
+=========================== ============ ============ ============
+setup slack, func           +75.7 ps     +199.7 ps    +262.3 ps
+setup slack, shift          +703.4 ps    +773.6 ps    +810.6 ps
+hold slack, func and shift  +12.5 ps     +11.5 ps     +1.1 ps
+=========================== ============ ============ ============
+
+Setup and hold TNS are 0. Clock latency 431 ps, skew 167 ps, clock slew
+46.5 ps, port skew 44.5 ps; 74,020 placed cells; 0 DRC markers in the
+judged rules. The own checks passed: the scan shift of the revision's
+reduced and full netlists (12,223 scan flops in 17 chains, each run
+failing on its copy with chain 7 cut) and the SLVT share (21.54% of
+73,758 cells). ``make eco-views eco-check-views`` read its views back:
+VIEWS CHECK PASS, each damaged copy failed, clock to ``trk_out_tvalid``
+718.5 / 559.9 / 467.3 ps at SS / TT / FF.
+
+The release bars (``signoff run signoff/muskrat_tf_eco.toml --release -j
+8 --out build/signoff/release_muskrat_tf_eco``, from 22:26):
+
+.. code-block:: text
+
+   PASS  rtl          6 of 6 items passed, 1414 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS muskrat_tf_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+CI (``.ci/run`` in a clean clone of commit 92e4b64 with an empty home)
+passed in 14 minutes beside this run.
+
+5. What stands
+==============
+
+Both revisions are signed off and pass the release bars at commits of
+this history, and release 1.0 is tagged on the commit that records
+them. Nothing of the design or the flow's settings changed from runs r18
+and r19 except the two routes' thread count, and the layouts and every
+sign-off figure came out the same. Still open: the hold buffers (6,289
+against 5,500), the revision's route of every signal wire, and the
+incremental repair round.

@@ -29,6 +29,7 @@ r18   f9cbd4d GDS, sign-off  +73.8     0          +2.1      0        0     --
 r19   a3d3289 ECO sign-off   +75.7     0          +1.1      0        0     --
 r20   6caa937 trial sign-off +73.8     0          +2.1      0        13    --
 r21   a3d3289 detailed route +18.1     0          +4.7      0        0     --
+r22   b4370cc GDS, release   +73.8     0          +2.1      0        0     47,814
 ===== ======= ============== ========= ========== ========= ======== ===== ==========
 
 Runs r01 and r02 are at 16 fit lanes, the others at 8. Runs r06 and r08
@@ -63,7 +64,10 @@ final database (runs/r20_release_round.rst); its slack and DRC count are
 the sign-off command's slack and drc checks on the first trial's third
 pass (13 corner-to-corner markers; no stage reads it). Run r21 is the rebuild on a
 replaced machine (runs/r21_rebuild.rst): its slack is the global route's
-after repair, and its DRC count the router's last iteration. Run r20's trials ran at
+after repair, and its DRC count the router's last iteration. Run r22 is
+the rebuild, sign-off and release of both revisions on the next machine
+(runs/r22_rebuild.rst); its slack and DRC count are the base's sign-off
+run's, and its area the cell area after routing plus the macros. Run r20's trials ran at
 commits that are not in the history; 6caa937 holds the last version of
 their scripts (see the run record).
 The hold misses of r02 and r04 are the fit macros' 50 ps hold requirement

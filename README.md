@@ -9,82 +9,63 @@ in ASAP7 at 962 MHz with 14 SRAM macros, from hand-written SystemVerilog
 through OpenROAD-flow-scripts with the project's own floorplan, grid, scan
 and clock scripts.
 
-![Routed layout, run r18](runs/r18_routed.png)
+![Routed layout, run r22](runs/r22_routed.png)
 
-The picture is the final database of run r18 (stages of commit f9cbd4d), drawn by
+The picture is the base's final database of run r22 (stages of commit b4370cc), drawn by
 `scripts/layout_picture.py`: the ten 2048x39 SRAMs along the south edge,
 the four hit banks along the north edge, and the standard cells coloured by
 unit.
 
 ## Status
 
-**Not released in this repository's history.** Both revisions passed
-the sign-off command and its release bars in run r19, but that run's
-commits, the `v1.0` tag and the build folder with both final databases
-were lost when its machine was replaced; the run's changes are committed
-again here (6b1b6c6, b3e928b, 6caa937 and the records), so release 1.0
-has to be made again from a commit of this history once the databases
-are rebuilt and signed off there. `signoff/pending` is empty.
+**Released as 1.0 (tag `v1.0`).** Both revisions pass the sign-off
+command (`SIGNOFF PASS`) and its release bars at commits of this
+history, on databases rebuilt from an empty build folder in run r22.
 
-What ran, and at which commit (runs/r19_eco_revision.rst; commits
-marked "lost" are not in the history, and the record says where their
-changes stand now):
-- Base: run r18's final database (layout stages of commit f9cbd4d):
+Run r22 (runs/r22_rebuild.rst) rebuilt both revisions from an empty build
+folder on the current machine and ran the sign-off command and its
+release bars on each:
+- Base: final database of the stages at commit b4370cc (`make route`
+  and `make final`, 1 hour 55 minutes from an empty build folder).
   `SIGNOFF PASS muskrat_tf: 28 passed` in its `--record` run (`make
-  signoff-base` at commit 8b1bc5e), and `SIGNOFF PASS muskrat_tf: 29
-  passed; not applicable: frozen, antenna, rebuilt, levels, faults` in
-  its `--release` run (run r19, lost commit f7f81f8).
-- ECO revision: run r19's final database (`make eco-layout` at commit
-  a3d3289 on r18's base): `SIGNOFF PASS muskrat_tf_eco: 29 passed; not
-  applicable: antenna, rebuilt, levels, faults, record` in its
-  `--record` run (`make signoff-eco`, lost commit 0f0bb30), and `SIGNOFF
-  PASS muskrat_tf_eco: 30 passed; not applicable: antenna, rebuilt,
-  levels, faults` in its `--release` run (lost commit 3df7512).
-- The figures of both `--record` runs are in `runs/signoff.csv`. The
-  release runs were the command's own, with the same arguments as `make
-  release`, one for each revision.
-- Run r21 (runs/r21_rebuild.rst) rebuilt the base from an empty build
-  folder on the current machine, on the stage inputs of a3d3289: every
-  stage to detailed routing repeated runs r13 and r17 (0 router
-  violations after 7 iterations, 133 minutes at 8 threads). The ECO
-  stage, about three hours, could not end in the time left and was
-  stopped; it and every later stage of both revisions are still to run.
+  signoff-base SIGNOFF_JOBS=8 SIGNOFF_ARGS=--record` at commit 825cdaf,
+  28 minutes), whose figures equal run r18's, and `SIGNOFF PASS
+  muskrat_tf: 29 passed; not applicable: frozen, antenna, rebuilt,
+  levels, faults` in its `--release` run. The target's own checks and
+  the hand-off views pass.
+- ECO revision: `make eco-layout` on that base (stage scripts of
+  a3d3289, unchanged since), 50 minutes. `SIGNOFF PASS muskrat_tf_eco: 29
+  passed; not applicable: antenna, rebuilt, levels, faults, record` in
+  its `--record` run (`make signoff-eco SIGNOFF_JOBS=8
+  SIGNOFF_ARGS=--record` at commit 92e4b64, 27 minutes), whose figures
+  equal run r19's, and `SIGNOFF PASS muskrat_tf_eco: 30 passed; not
+  applicable: antenna, rebuilt, levels, faults` in its `--release` run. Its own
+  checks (scan shift through the revision's chains, SLVT share, full
+  scan shift) and hand-off views pass.
+- The release runs are the command's own, with the same arguments as
+  `make release`, one for each revision. The figures of both `--record`
+  runs are in `runs/signoff.csv`. `signoff/pending` is empty.
+- Every stage repeated the figures of runs r13 to r19, and the layouts
+  are those of runs r18 and r19; the two long routes now run at 14 threads (8 and 12
+  before) with the same router iterations. On this machine the first
+  route took 28 minutes and the ECO stage 46, against 133 and about 170
+  on the machine before.
 
-Open beyond the release: the revision's stage routes every signal wire
-again, not the touched nets alone, and the hold buffers exceed their
-budget.
+Earlier, runs r18 and r19 had signed off and released both revisions on
+a machine that was then replaced, with their build folder and with
+commits that are not in this history (marked "lost" in the records).
 
-Run r19 (runs/r19_eco_revision.rst) built the ECO revision's layout: 95
-cells added (2 flops, each on an existing clock leaf and in the nearest
-scan chain), 22 removed, none of the base's cells moved or resized, and
-every signal wire routed again with the clock wires kept (111 minutes at
-12 threads). Its sign-off slack is within 2 ps of the base's except hold
-at FF (+1.1 ps against +2.1). The project's own checks pass on both
-final databases (floorplan check, four-state run and clock report on
-r18; SLVT share and both scan shifts on r18 and r19), and the hand-off
-views of both were built and read back in run r19. A held-wire repair
-round that frees the wires over its new cells was tried on the base and
-is not used by any stage (section 4 of the run record).
+Open beyond the release: the hold buffers exceed their budget, the
+revision's stage routes every signal wire again rather than the touched
+nets alone, and the incremental repair round of a few hundred buffers in
+30 minutes is not met (see the open items below).
 
-Run r20 (runs/r20_release_round.rst) changed no stage that a signed-off
-database comes from. It made every call into the flow's Makefile serial,
-since CI had failed when two synthesis runs shared one results folder
-under `make -j 4`, and it tried a repair round that routes only the nets
-it touches (`make eco-repair-trial-release`): the round's nets are routed
-in a cropped copy with every other wire held, and the held nets that the
-router's or the checker's markers name are freed and routed in the next
-pass. On the base at a 10 ps margin (462 buffers) and in one build of the
-revision's layout stage (215 touched nets) its check still found new
-Corner Spacing markers between new and held wires after four passes
-(12 and 32), so the revision's stage was put back to run r19's, which
-stands as signed off.
-
-Earlier: run r15 signed off the base at commit 9e9f754 (stages a671d14)
-with two ECO rounds that each routed every signal wire (`SIGNOFF PASS
-muskrat_tf: 28 passed`); run r16 built the ECO revision's layout on it,
-whose sign-off runs were lost with the machine; run r17 rebuilt the
-stages to detailed routing from an empty build folder and repeated run
-r13's figures exactly.
+Runs r18 to r20 (runs/r18_held_round.rst to runs/r20_release_round.rst)
+tried held-wire routes of only the touched nets, in the revision's stage
+and in a repair round on the base. Their checks found new Corner Spacing
+markers between new and held wires, so no stage uses them. Run r15
+signed off the base first (stages a671d14), with two ECO rounds that each
+routed every signal wire.
 
 The RTL is frozen at commit f4f8fb1, the last change to `rtl/`. The core
 was sized from 10,156 um2 of cells, estimated from the synthesized 8-lane
@@ -96,57 +77,51 @@ check). From here on an RTL change needs a reason from a report, a review
 row or a failing test, given in its commit.
 
 The table gives every target against its measured result, with the commit
-and run that produced it. The base's stages to detailed routing are run
-r13's, at d41565a (synthesis to placement) and a739078 (clock tree to
-detailed route), rebuilt with the same figures in run r17; its ECO, held
-and final stages are run r18's, at f9cbd4d. Each stage is keyed by the
-content of its inputs, so `make` at the newest commit reuses all of them.
-CI (`.ci/run`, a clean clone with an empty home) failed after 294 s in
-synthesis on a commit of run r19 that is not in the history (two runs of
-the flow's synthesis recipe at once); the serial calls of 6b1b6c6 mend
-it. CI passed at 6b1b6c6 in 30 minutes and at b57652c in 21 (run r21, the first beside the router at 8
-threads), and in run r20 at lost commits d7b4b72 (25
-minutes, beside a router run of 8 threads) and 9587dfe (31 minutes,
-beside a router run and a sign-off DRC run). Earlier it passed at lost
-commit c230524 in 25 minutes, at a3d3289 in 28, at 5610fcd in 36, 6660ab2 in 35, 5b7a5e1
-in 39 and a671d14 in 40 (the last two beside a router run).
+and run that produced it. The base's stages are run r22's, at b4370cc,
+which repeat the figures of runs r13 (to detailed routing) and r18 (ECO,
+held and final stages). Each stage is keyed by the content of its inputs,
+so `make` at the newest commit reuses all of them. CI (`.ci/run`, a
+clean clone with an empty home) passed at 6b1b6c6 in 30 minutes and at
+b57652c in 21 (run r21), and earlier in 25 to 40 minutes, the longer
+runs beside a router run. On the current machine it passed at 92e4b64
+in 14 minutes, beside the revision's release run (run r22).
 
 | Target | Limit | Measured | Commit, run | State |
 |---|---|---|---|---|
-| Core clock at SS, 5% OCV, 30 ps uncertainty | setup slack >= 0 | +73.8 ps SS, +199.9 ps TT, +262.5 ps FF; shift +702.6 ps SS; TNS 0 (sign-off) | f9cbd4d, r18 | closed |
-| Hold at every corner, FF included | >= 0 | +11.1 ps SS, +11.6 ps TT, +2.1 ps FF, both modes (sign-off); -30.3/-30.3/-29.1 ps on the routed database before the ECO stage | f9cbd4d, r18 | closed |
-| Hold buffers | 5,500 (specification section 10, derived again) | 4,468 after the tree, 640 at global route, 1,173 in the ECO round and 8 in the held round, 6,289 in all (r15: 6,036) | f9cbd4d, r18 | open: 789 over the budget |
-| One-cycle hit-search loop | met in one cycle, one bank read a step | setup met after routing; assertion and trace pass in the bench | f9cbd4d, r18 | closed |
-| Sustained rate | at most 34 cycles a track (8 lanes) | 33.99 | f9cbd4d, r18 bench | closed |
-| Die area | at most 84,874 um2 | 84,873 um2 (291.33 um square) | f9cbd4d, r18 | closed |
-| Logic cells | plan 52,000, size bar 78,000 | 61,623 at 8 lanes | f9cbd4d, r18 | closed (size check) |
+| Core clock at SS, 5% OCV, 30 ps uncertainty | setup slack >= 0 | +73.8 ps SS, +199.9 ps TT, +262.5 ps FF; shift +702.6 ps SS; TNS 0 (sign-off) | 825cdaf (stages b4370cc), r22; the same in r18 | closed |
+| Hold at every corner, FF included | >= 0 | +11.1 ps SS, +11.6 ps TT, +2.1 ps FF, both modes, TNS 0 (sign-off); -30.3/-30.3/-29.1 ps on the routed database before the ECO stage | 825cdaf (stages b4370cc), r22; the same in r18 | closed |
+| Hold buffers | 5,500 (specification section 10, derived again) | 4,468 after the tree, 640 at global route, 1,173 in the ECO round and 8 in the held round, 6,289 in all | b4370cc, r22 (the same in r18) | open: 789 over the budget |
+| One-cycle hit-search loop | met in one cycle, one bank read a step | setup met after routing; assertion and trace pass in the bench | 825cdaf (stages b4370cc), r22 | closed |
+| Sustained rate | at most 34 cycles a track (8 lanes) | 33.99 | 825cdaf (stages b4370cc), r22 bench | closed |
+| Die area | at most 84,874 um2 | 84,873 um2 (291.33 um square) | 825cdaf (stages b4370cc), r22 | closed |
+| Logic cells | plan 52,000, size bar 78,000 | 61,623 at 8 lanes | 825cdaf (stages b4370cc), r22 | closed (size check) |
 | Starting utilization | 56% | 55.66% placed | d41565a, r13 | closed |
-| SLVT share | at most 35% of cells | 21.54% of 73,685 cells (base) and of 73,758 (ECO revision) after routing (own check; fails at a 10% limit) | f9cbd4d, r18 base and r19 revision, checked in r19 | closed |
-| Utilization, cell area | 56% starting | 57.55% after routing, cell area 11,135 um2, wire 426,958 um | f9cbd4d, r18 | measured |
-| Floorplan, scan and port-buffer targets | pin sides, macro row, chains within 10%, a buffer at every port | pass (rerun in r15's sign-off target); chains 758 to 759 and 91; fails on each of 7 damaged copies | d41565a, r13; rerun on r15 | closed |
-| Port-register clock offset | within 52.0 ps of the mean | 44.8 ps SS, 17.9 ps FF after routing (own report, `make clocks`); sign-off clocks pass | f9cbd4d, r18 | closed |
-| Clock pins on trunk nets, clock slew | none; at most 60 ps | none (own report, and it fails on a copy with a trunk sink); clock slew 46.1 ps; sign-off clocks pass | f9cbd4d, r18 | closed |
-| Capacitance, slew, port buffers | within Liberty, a buffer at every port | sign-off electrical pass | f9cbd4d, r18 | closed |
-| Clock skew and insertion | reported | 167 ps skew and 431 ps mean at SS (sign-off); clock slew 46.1 ps; port-register skew 44.8 ps | f9cbd4d, r18 | measured |
-| Testbench, workload trace, coverage, mutants | pass | bench 14 of 14, coverage (lines 99.6%, branches 98.6%) and mutants (96.7%, control 95.0%) pass, two known survivors (r15); bench, coverage and mutants pass again in r18, the same two survivors | a671d14, r15; f9cbd4d, r18 | closed |
-| Gate simulation, equivalence, RTL, size, structure, crossings | pass | pass on the final netlist | f9cbd4d, r18 | closed |
-| DRC, routing | clean | 0 markers on the kit deck (180 of 900 windows; 58,720 markers in 17 rules that stock blocks break, not judged); routing pass (router's checker afresh, opens, shorts) | f9cbd4d, r18 | closed |
-| LVS | clean | pass (metal and vias traced to the cells' pins; the kit has no LVS deck) | f9cbd4d, r18 | closed |
-| IR drop, power | 3% per rail; workload power | 0.65% (4.53 mV) static; 90.5 mW on the workload, of which 74.0 mW SRAMs | f9cbd4d, r18 | closed (estimates) |
-| Scan shift, four-state reset run | pass | all 17 chains shift on the full final netlist and on the reduced one, base (r18) and ECO revision (r19, 12,223 scan flops); four-state pass (r18); each fails on its damaged copy | f9cbd4d, r18; lost commit 3df7512, r19 | closed in r18 and r19 |
-| Detailed routing | clean, in reasonable time | 0 violations; r21's rebuild of the first route 133 min at 8 threads, 29.5 GB, the same iterations as r13 and r17 (6b1b6c6 to 5611c0e, stage inputs of a3d3289); the ECO round's route of every signal wire took 156 min at 12 threads, 32.4 GB peak (r15's two rounds 82 and 126 min); the ECO revision's 111 min at 12 threads, 32.8 GB (r19); r17's first route 139 min at 8 threads, 29.5 GB, the same iterations as r13 | a3d3289, r21; 2784e70, r18; a3d3289, r19; 77a559a, r17 | closed; run time open |
-| Repair on the routed database | a few hundred buffers routed in 30 min | held-wire round: 8 buffers, 19 nets routed in 3.4 min at 8 threads, check pass (r18, the base's `make held`). Release round (r20, trial only): 462 buffers at 10 ps, 926 nets routed in one cropped pass of 18.3 min at 8 threads, then passes of 1.6 to 7.8 min on the nets that markers name; no trial ended clean (new Corner Spacing markers after each pass: 35, 28, 12 in the first trial; 34, 29 in the third, stopped after 72 min); the sign-off drc check on one result found 13 corner-to-corner faults (M2.S.6, M3.S.6), its slack check agreed with the round's within 3.5 ps | f9cbd4d, r18; lost commits 3793561 to f165a9c (scripts as in 6caa937), r20 | open |
-| Whole sign-off run, base | SIGNOFF PASS | SIGNOFF PASS muskrat_tf: 28 passed; 6 not applicable (73 min at 8 jobs, beside other runs); release bars: SIGNOFF PASS muskrat_tf: 29 passed; 5 not applicable (69 min at 7 jobs) | 8b1bc5e (stages f9cbd4d), r18; release at lost commit f7f81f8, r19 | closed (release bars to be run again in this history) |
-| ECO revision | SIGNOFF PASS | SIGNOFF PASS muskrat_tf_eco: 29 passed; 5 not applicable (`make signoff-eco SIGNOFF_JOBS=7`, 63 min, with `--record`). Setup +75.7 / +199.7 / +262.3 ps, hold +12.5 / +11.5 / +1.1 ps at SS / TT / FF, both modes; 95 cells added, 22 removed, 0 moved or resized; every signal wire routed again in 111 min at 12 threads; own checks pass; release bars: SIGNOFF PASS muskrat_tf_eco: 30 passed; 4 not applicable (52 min at 7 jobs) | a3d3289 (layout), lost commits 0f0bb30 (sign-off) and 3df7512 (release), r19 | closed in r19; database lost, to be rebuilt and signed off again in this history |
-| Hand-off views, ECO revision | built and read back | built from r19's final database and read back: VIEWS CHECK PASS (666 ports, 291.330 um square, three corners), each of 4 damaged copies fails; clock to `trk_out_tvalid` 718.5 / 559.9 / 467.3 ps | lost commit 3df7512, r19 | built in r19; lost with the machine |
-| Hand-off views, base | built and read back | GDS, LEF, Liberty and SPEF at three corners, netlist, SDC of both modes built from r18's final database (16 minutes with the check); VIEWS CHECK PASS, and each of 4 damaged copies fails; clock to `trk_out_tvalid` 714.6 / 556.5 / 464.4 ps | a3d3289, r18 database, built in r19 | closed |
+| SLVT share | at most 35% of cells | 21.54% of 73,685 cells (base) after routing (own check; fails at a 10% limit); 21.54% of 73,758 cells (ECO revision) | 825cdaf (stages b4370cc), r22 | closed |
+| Utilization, cell area | 56% starting | 57.55% after routing, cell area 11,135 um2, wire 426,958 um | 825cdaf (stages b4370cc), r22 | measured |
+| Floorplan, scan and port-buffer targets | pin sides, macro row, chains within 10%, a buffer at every port | pass; chains 758 to 759 and 91; fails on each of 7 damaged copies | 825cdaf (stages b4370cc), r22 (sign-off target) | closed |
+| Port-register clock offset | within 52.0 ps of the mean | 44.8 ps SS, 17.9 ps FF after routing (own report, `make clocks`); sign-off clocks pass | 825cdaf (stages b4370cc), r22 | closed |
+| Clock pins on trunk nets, clock slew | none; at most 60 ps | none (own report, and it fails on a copy with a trunk sink); clock slew 46.1 ps; sign-off clocks pass | 825cdaf (stages b4370cc), r22 | closed |
+| Capacitance, slew, port buffers | within Liberty, a buffer at every port | sign-off electrical pass | 825cdaf (stages b4370cc), r22 | closed |
+| Clock skew and insertion | reported | 167 ps skew and 431 ps mean at SS, 127 ps and 268 ps at FF (sign-off and own report); clock slew 46.1 ps; port-register skew 44.8 ps | 825cdaf (stages b4370cc), r22 | measured |
+| Testbench, workload trace, coverage, mutants | pass | bench 14 of 14, coverage (lines 99.6%, branches 98.6%) and mutants (96.7%, control 100%) pass, two known survivors | 825cdaf (stages b4370cc), r22 | closed |
+| Gate simulation, equivalence, RTL, size, structure, crossings | pass | pass on the final netlist | 825cdaf (stages b4370cc), r22 | closed |
+| DRC, routing | clean | 0 markers on the kit deck (58,720 markers in 17 rules that stock blocks break, not judged); routing pass (router's checker afresh, opens, shorts) | 825cdaf (stages b4370cc), r22 | closed |
+| LVS | clean | pass (metal and vias traced to the cells' pins; the kit has no LVS deck) | 825cdaf (stages b4370cc), r22 | closed |
+| IR drop, power | 3% per rail; workload power | 0.65% (4.53 mV) static; 90.5 mW on the workload, of which 74.0 mW SRAMs | 825cdaf (stages b4370cc), r22 | closed (estimates) |
+| Scan shift, four-state reset run | pass | all 17 chains shift on the full final netlist and on the reduced one, base (12,221 scan flops) and ECO revision (12,223, its two new flops in chains); four-state pass (base); each fails on its damaged copy | 825cdaf and 92e4b64 (stages b4370cc), r22 | closed |
+| Detailed routing | clean, in reasonable time | 0 violations; first route 28 min at 14 threads, 31.7 GB peak, the same iterations as r13, r17 and r21 (133 min at 8 threads on the machine before); the ECO round's route of every signal wire 40 min at 14 threads, 34.0 GB peak (r18: 156 min at 12 threads on the machine before); the revision's route: see the ECO revision row | b4370cc, r22 | closed |
+| Repair on the routed database | a few hundred buffers routed in 30 min | held-wire round: 8 buffers, 19 nets routed in 1.2 min at 8 threads, check pass (r22, the base's `make held`; 3.4 min in r18 on the machine before). Release round (r20, trial only): 462 buffers at 10 ps, 926 nets routed in one cropped pass of 18.3 min at 8 threads, then passes of 1.6 to 7.8 min on the nets that markers name; no trial ended clean (new Corner Spacing markers after each pass: 35, 28, 12 in the first trial; 34, 29 in the third, stopped after 72 min); the sign-off drc check on one result found 13 corner-to-corner faults (M2.S.6, M3.S.6), its slack check agreed with the round's within 3.5 ps | b4370cc, r22; lost commits 3793561 to f165a9c (scripts as in 6caa937), r20 | open |
+| Whole sign-off run, base | SIGNOFF PASS | SIGNOFF PASS muskrat_tf: 28 passed; 6 not applicable (`--record`, 28 min at 8 jobs beside the revision's layout); release bars: SIGNOFF PASS muskrat_tf: 29 passed; 5 not applicable (28 min at 8 jobs); own checks pass | 825cdaf (stages b4370cc), r22 | closed |
+| ECO revision | SIGNOFF PASS | SIGNOFF PASS muskrat_tf_eco: 29 passed; 5 not applicable (`--record`, 27 min at 8 jobs). Setup +75.7 / +199.7 / +262.3 ps, hold +12.5 / +11.5 / +1.1 ps at SS / TT / FF, both modes, TNS 0; 95 cells added (2 flops), 22 removed, 0 moved or resized; every signal wire routed again in 38 min at 12 threads (33.0 GB); own checks pass; release bars: SIGNOFF PASS muskrat_tf_eco: 30 passed; 4 not applicable (28 min at 8 jobs) | 92e4b64 (base stages b4370cc), r22 | closed |
+| Hand-off views, ECO revision | built and read back | built from the revision's final database, one session a corner: VIEWS CHECK PASS (666 ports, 291.330 um square, three corners), each of 4 damaged copies fails; clock to `trk_out_tvalid` 718.5 / 559.9 / 467.3 ps | 92e4b64 (base stages b4370cc), r22 | closed |
+| Hand-off views, base | built and read back | GDS, LEF, Liberty and SPEF at three corners (one session a corner), netlist, SDC of both modes, from the final database (14 minutes with the check); VIEWS CHECK PASS (666 ports, 291.330 um square), and each of 4 damaged copies fails; clock to `trk_out_tvalid` 714.6 / 556.5 / 464.4 ps | 825cdaf (stages b4370cc), r22 | closed |
 
 The sign-off command is run on each revision's final database by
-`make signoff`; in run r18 the base's part ran as `make signoff-base
-SIGNOFF_JOBS=8 SIGNOFF_ARGS=--record` and in run r19 the revision's as
-`make signoff-eco SIGNOFF_JOBS=7` (each the command, then the own checks).
-`make release` then runs the release bars on each revision.
-CI took 28 to 40 minutes: synthesis 5, floorplan 2.5, placement 14,
+`make signoff`; in run r22 its two parts ran as `make signoff-base` and
+`make signoff-eco`, each with `SIGNOFF_JOBS=8 SIGNOFF_ARGS=--record` (the
+command, then the own checks). `make release` then runs the release bars
+on each revision.
+CI took 21 to 40 minutes on the machine before: synthesis 5, floorplan 2.5, placement 14,
 then the early sign-off checks 2.5, the floorplan check with its seven
 damaged copies 3 and the scan shift with its cut copy 4.5; the bench,
 mutants and four-state run go side by side with synthesis. The checks on
@@ -168,13 +143,9 @@ violation (91 minutes on r15's database in run r16).
 
 ## Open items and known weaknesses
 
-- No final database of either revision exists on the current machine:
-  run r18's and r19's databases and views were lost with the machine
-  before them. Run r21 (runs/r21_rebuild.rst) rebuilds the base from an
-  empty build folder at the pinned thread counts; the revision's layout,
-  the views and the sign-off and release runs of both follow it.
 - The ECO revision's layout stage routes every signal wire of the block
-  again (111 minutes at 12 threads in run r19, 32.8 GB), not the touched
+  again (38 minutes at 12 threads in run r22, 33.0 GB; 111 minutes on
+  the machine before), not the touched
   nets only, which the revision's plan asks for. In run r20 one build of
   the stage routed only its 213 touched nets with the release round
   (lost commit 3793561): four passes in 62 minutes, and the round's check
@@ -184,25 +155,33 @@ violation (91 minutes on r15's database in run r16).
   3.19% on VSS at the slow corner on the revision (run r19), over the 3%
   budget. It feeds the grid with the stock settings and is not the
   sign-off command's figure, which is 0.65% for both revisions.
-- The rebuild from an empty build folder takes about 3 hours to detailed
-  routing at the pinned thread counts (run r21: 3 hours, 133
-  minutes of it routing), the ECO stage about 3 hours more, the
-  revision's layout about 2 hours and the sign-off and release runs about
-  an hour each, so the whole `make signoff` and `make release` for both
-  revisions take more than a working session. A replaced machine has
-  twice cost the project its signed-off databases (runs r16 and r19).
+- A whole rebuild with both revisions' sign-off and release runs takes
+  about four hours on this machine (run r22: 1 hour 55 minutes to the
+  base's final database, about 45 minutes for the revision's layout, and
+  half an hour for each sign-off or release run). On the machine before,
+  the same stages took more than a working session, and a replaced
+  machine has three times cost the project its signed-off databases
+  (runs r16, r19 and r21).
 - Hold after routing needs the ECO stage: the margins before routing
   leave misses of up to 30 ps (run r13), at the scan link from the reset
   synchronizer to `u_fit/chip_enable[2]`, the fit's enable registers and
   the fit SRAMs' write enables, whose clocks come over buffer-pair wires
   of up to 233 um. Its round routes every signal wire again (168 minutes
-  in run r18), and the coupling of the new wires to the kept clock wires
+  in run r18, 46 in run r22 on this machine), and the coupling of the new wires to the kept clock wires
   moved two endpoints below zero (-3.6 ps at a fit SRAM write enable),
   which the held-wire round then repaired. The flow's worst hold after it
   is +2.1 ps at FF. The ECO revision's route of every signal wire has no
   repair after it and left +1.1 ps at FF (sign-off, at a fit SRAM's chip
   enable), so a revision whose route moved that endpoint further would
-  fail.
+  fail. The hold estimates report of run r22 (`make hold-estimates`)
+  lays most of the error on the clock: the estimates put clock arrivals
+  about 40 ps late, and their launch-to-capture difference moves hold
+  slack by up to 10 ps, while data delays change by under 3.4 ps for 95%
+  of the 5,337 endpoints near zero. With extracted clock arrivals the
+  endpoints at or above 5 ps that miss hold extracted fall from 42 to 10
+  at FF, so routing the clock nets before the repair at global route
+  would leave about ten endpoints for the held-wire round. That flow was
+  not built.
 - Hold buffers: 6,289 in all, 789 over the specification's budget of
   5,500. The ECO round added 1,173 at a 9 ps margin, which covers the
   spread of a route of every signal wire (an 8 ps margin left misses in
@@ -269,8 +248,8 @@ violation (91 minutes on r15's database in run r16).
   the sign-off target the full one.
 - The workload's cycles per track is an average over the steady state, not
   a check of every 34-cycle window.
-- CI takes 25 to 40 minutes against an aim of 20 (25 at lost commit c230524,
-  with the checks on the placed database side by side). The ECO runs are
+- CI took 21 to 40 minutes against an aim of 20 on the machine before,
+  and 14 minutes on the current one (92e4b64, run r22). The ECO runs are
   not part of `make ci`.
 - The ECO run that writes `SKIP_MARKED` during an event relies on margins:
   the write waits behind an APB read (about 8 `pclk` cycles), so that the
@@ -321,6 +300,7 @@ and the installed `signoff` command, which is the project's sign-off.
 | `make eco-repair-trial-release-signoff` | the release round's result through the final report and GDS steps, then the sign-off command's drc and slack checks on it |
 | `make eco-repair-trial-route`, `make eco-repair-trial`, `make eco-repair-trial-route-held` | older trials of the round on the detailed route's or the final database; no later stage reads the result |
 | `make hold-classes` | clock skew by branch and hold buffers by class on the tree's database, and the same check failing on a damaged copy |
+| `make hold-estimates` | hold slack of every endpoint near zero on the routed database, extracted and on placement and global-route estimates, split into launch clock, data and required time (`HOLD_ESTIMATES_DB`, `HOLD_ESTIMATES_SPEF`, `HOLD_ESTIMATES_LIMIT`); fails on a missing extraction |
 | `make signoff` | for each revision (`signoff-base`, `signoff-eco`), the whole sign-off run on its final layout, then the project's own checks on it; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
 | `make release` | the release bars of both revisions, each in a run and folder of its own, after `make signoff` has recorded their figures |
 | `make eco-rtl` | ECO revision's RTL: the patch in `eco/` applied to a copy of `rtl/` in `build/eco/rtl`, stopping on any hunk that does not apply |

@@ -72,17 +72,23 @@ if {![llength $endpoints]} {
 }
 puts "Hold estimates: [llength $endpoints] endpoints under $limit ps extracted"
 
-set extracted [dict create]
-foreach corner $::env(CORNERS) {
-  set scene [sta::find_scene $corner]
-  foreach pin $endpoints {
-    set parts [path_parts $pin $scene]
-    if {![llength $parts]} {
-      fail "hold_estimates: no hold path to $pin at $corner"
+# Path parts of every endpoint at each corner, keyed by corner and pin
+proc read_parts {endpoints label} {
+  set parts [dict create]
+  foreach corner $::env(CORNERS) {
+    set scene [sta::find_scene $corner]
+    foreach pin $endpoints {
+      set path [path_parts $pin $scene]
+      if {![llength $path]} {
+        fail "hold_estimates: no hold path to $pin at $corner on $label"
+      }
+      dict set parts $corner $pin $path
     }
-    dict set extracted $corner $pin $parts
   }
+  return $parts
 }
+
+set extracted [read_parts $endpoints extraction]
 
 # ------------------------------------------------------------------------------
 # The same endpoints on placement and global-route estimates
@@ -103,16 +109,7 @@ if {[grt::have_routes]} {
 set estimated [dict create]
 foreach kind $kinds {
   estimate_parasitics -$kind
-  foreach corner $::env(CORNERS) {
-    set scene [sta::find_scene $corner]
-    foreach pin $endpoints {
-      set parts [path_parts $pin $scene]
-      if {![llength $parts]} {
-        fail "hold_estimates: no hold path to $pin at $corner on $kind estimates"
-      }
-      dict set estimated $kind $corner $pin $parts
-    }
-  }
+  dict set estimated $kind [read_parts $endpoints "$kind estimates"]
 }
 
 # ------------------------------------------------------------------------------

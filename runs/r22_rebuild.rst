@@ -112,6 +112,17 @@ now repairs 1,401 and routes every signal wire again. This was not
 built; the table of every endpoint is ``hold_estimates.txt`` in the
 build's reports.
 
+Two properties of this OpenROAD that such a flow needs were tried on the
+platform's small example design (gcd), not on this block. The detailed
+router routes only nets that have guides and skips the others without a
+message, so the clock nets can be routed alone after their signal nets'
+guides are cleared; a later route keeps those wires only if they are
+FIXED. ``read_spef -corner`` replaces every net's parasitics at that
+corner (nets missing from the file are left with none), while ``read_spef
+-name`` with the corner's name reads a clock-only SPEF into the
+estimates, and a following hold repair kept the SPEF's values on the
+nets it did not change.
+
 3. Sign-off of the base
 =======================
 

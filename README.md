@@ -218,7 +218,9 @@ violation (91 minutes on r15's database in run r16).
   never ripped up) looked like the next fix from that reading, but the
   sign-off command's notes on closing (ECO entries) report that this
   router also moves neighbours' and clock trunks' wires whatever their
-  wire type or dont_touch setting, so it was not tried.
+  wire type or dont_touch setting, so it was not tried on this block. On
+  the platform's example design, wires made FIXED through a DEF were kept
+  by a later route (run r22 record, section 2), so it is worth a trial.
 - Detailed routing takes about two hours at 8 threads and 30 GB, most of
   it on M2 violations at the cells' pins. Lowering the global-route
   capacity of M2 and M3 moved the first iteration from 16,097 to 15,253

@@ -87,10 +87,11 @@ BACKEND  = $(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CON
            WORK_HOME=$(WORK) NUM_CORES=8 DONT_USE_CELLS='$(DONT_USE)'
 
 CTS_INPUTS   = flow/backend.mk flow/cts_prepare.tcl flow/cts_repair.tcl flow/port_registers.tcl flow/clock_sinks.tcl \
-               flow/grt_layers.tcl flow/grt_repair.tcl flow/timing_summary.tcl flow/correlation.tcl
-ECO_INPUTS   = flow/eco_extract.tcl flow/eco.tcl flow/eco_route.tcl flow/timing_summary.tcl flow/correlation.tcl
+               flow/grt_layers.tcl flow/grt_repair.tcl flow/timing_summary.tcl flow/correlation.tcl flow/hold_cells.tcl
+ECO_INPUTS   = flow/eco_extract.tcl flow/eco.tcl flow/eco_route.tcl flow/timing_summary.tcl flow/correlation.tcl \
+               flow/hold_cells.tcl
 HELD_INPUTS  = flow/eco_held_edit.tcl flow/eco_held_route.tcl flow/eco_splice.tcl flow/wire_steps.tcl \
-               flow/eco_route.tcl flow/timing_summary.tcl scripts/eco_route_check.tcl
+               flow/eco_route.tcl flow/timing_summary.tcl scripts/eco_route_check.tcl flow/hold_cells.tcl
 FINAL_INPUTS = flow/final_timing.tcl
 VIEWS_INPUTS = flow/views.tcl constraints/shift.sdc
 
@@ -734,7 +735,7 @@ ECO_BACKEND = $(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_
               WORK_HOME=$(ECO_WORK) FLOW_VARIANT=eco NUM_CORES=$(ECO_CORES) DONT_USE_CELLS='$(DONT_USE)' \
               VERILOG_FILES='$(ECO_VERILOG)'
 
-ECO_LAYOUT_INPUTS = flow/eco_revision.tcl flow/eco_route.tcl flow/clock_sinks.tcl eco/patch_cells.py
+ECO_LAYOUT_INPUTS = flow/eco_revision.tcl flow/eco_route.tcl flow/clock_sinks.tcl eco/patch_cells.py flow/hold_cells.tcl
 
 ECO_SYNTH_DIGEST  := $(call digest,$(SYNTH_DIGEST),$(ECO_PATCH))
 ECO_LAYOUT_DIGEST := $(call digest_code,$(ECO_SYNTH_DIGEST) $(FINAL_DIGEST),$(ECO_LAYOUT_INPUTS))

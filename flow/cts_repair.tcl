@@ -300,8 +300,12 @@ repair_design_helper
 source [file join [file dirname [info script]] timing_summary.tcl]
 
 # Hold on the 12,221 scan links needs more buffers than the default cap of
-# 20% of the instances: the first run stopped at 15,718 (RSZ-0060).
-repair_timing_helper -max_buffer_percent 40
+# 20% of the instances: the first run stopped at 15,718 (RSZ-0060). Setup
+# is repaired first, then hold with the kit's delay cells
+# (flow/hold_cells.tcl), the order of one repair_timing call.
+source [file join [file dirname [info script]] hold_cells.tcl]
+repair_timing_helper -setup -max_buffer_percent 40
+hold_repair -helper -max_buffer_percent 40
 
 detailed_placement
 check_placement -verbose

@@ -31,6 +31,7 @@ orfs_write_db $::env(RESULTS_DIR)/5_route.odb
 set summary [file join [file dirname [info script]] timing_summary.tcl]
 source [file join [file dirname [info script]] eco_route.tcl]
 source [file join [file dirname [info script]] correlation.tcl]
+source [file join [file dirname [info script]] hold_cells.tcl]
 
 # Hold margin of the repair. With the clock wires kept, the signal wires
 # routed again on the same guides took at most 5.7 ps of an 8 ps margin in
@@ -102,7 +103,7 @@ if {[worst_slack max] < 0.0} {
   repair_timing -setup -setup_margin 0 -max_buffer_percent 2 -verbose
 }
 if {[worst_slack min] < 0.0} {
-  repair_timing -hold -setup_margin 0 -hold_margin $hold_margin \
+  hold_repair -setup_margin 0 -hold_margin $hold_margin \
     -max_buffer_percent 3 -verbose
 }
 

@@ -10,6 +10,7 @@ set_thread_count 8
 
 set summary [file join [file dirname [info script]] timing_summary.tcl]
 source [file join [file dirname [info script]] eco_route.tcl]
+source [file join [file dirname [info script]] hold_cells.tcl]
 set stem $::env(ECO_HELD_STEM)
 
 # Extraction of the start, from its own session
@@ -27,7 +28,7 @@ set nets_before      [net_state]
 remove_fillers
 global_route -start_incremental
 
-repair_timing -hold -setup_margin 0 -hold_margin $::env(ECO_HELD_MARGIN) \
+hold_repair -setup_margin 0 -hold_margin $::env(ECO_HELD_MARGIN) \
   -max_buffer_percent $::env(ECO_HELD_BUFFER_PERCENT) -verbose
 
 set changed [dict create]

@@ -97,6 +97,7 @@ proc placed_master {master} {
 # ------------------------------------------------------------------------------
 
 source [file join [file dirname [info script]] eco_route.tcl]
+source [file join [file dirname [info script]] hold_cells.tcl]
 
 set instances_before [instance_state]
 set nets_before      [net_state]
@@ -352,7 +353,7 @@ foreach inst [$block getInsts] {
 set endpoints [new_endpoints $flops $added]
 report_new_hold "before the repair" $endpoints
 set before_hold [llength [$block getInsts]]
-repair_timing -hold -setup_margin 0 -hold_margin 8 -max_buffer_percent 1 -verbose
+hold_repair -setup_margin 0 -hold_margin 8 -max_buffer_percent 1 -verbose
 puts "ECO revision: [expr {[llength [$block getInsts]] - $before_hold}] hold buffers on the new nets"
 foreach inst [$block getInsts] {
   if {![dict exists $instances_before [$inst getName]] && ![dict exists $is_new $inst]} {

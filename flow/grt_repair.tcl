@@ -11,7 +11,8 @@ source [file join [file dirname [info script]] timing_summary.tcl]
 
 global_route -start_incremental
 repair_design -cap_margin $::env(CAP_MARGIN) -slew_margin $::env(SLEW_MARGIN) -verbose
-repair_timing -hold -setup_margin 0 -hold_margin $::env(GRT_HOLD_SLACK_MARGIN) \
+source [file join [file dirname [info script]] hold_cells.tcl]
+hold_repair -setup_margin 0 -hold_margin $::env(GRT_HOLD_SLACK_MARGIN) \
   -max_buffer_percent 5 -verbose
 detailed_placement
 check_placement -verbose

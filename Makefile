@@ -105,8 +105,13 @@ ROUTE_CORES  = 14
 ROUTE_DIGEST := $(firstword $(shell echo '$(CTS_DIGEST) route cores $(ROUTE_CORES)' | sha256sum))
 ECO_DIGEST   := $(call digest_code,$(ROUTE_DIGEST),$(ECO_INPUTS))
 # The held round's margin (ps) and buffer limit (%) are its settings, so
-# they count in its digest
-HELD_MARGIN  = 5
+# they count in its digest. Its own route moved the fast corner's worst
+# hold from +5.6 ps estimated to +2.1 ps extracted (run r22), and flat
+# timing at the chip can read hold inside the block a few picoseconds
+# worse (Muskrat-TF chip integration notes, section 6), so the margin is
+# 7 ps: after run r22's ECO round 21 endpoints were under 7 ps at FF (13
+# under 5).
+HELD_MARGIN  = 7
 HELD_PERCENT = 0.5
 HELD_DIGEST  := $(call digest_code,$(ECO_DIGEST) $(HELD_MARGIN) $(HELD_PERCENT),$(HELD_INPUTS))
 FINAL_DIGEST := $(call digest_code,$(HELD_DIGEST),$(FINAL_INPUTS))
@@ -223,7 +228,7 @@ endef
 
 # The round routes the signal wires again, so coupling to the kept clock
 # wires moves a few arrivals; the held-wire round then repairs the
-# endpoints left under 5 ps (in run r18, a fit SRAM write enable at
+# endpoints left under HELD_MARGIN (in run r18, a fit SRAM write enable at
 # -3.6 ps and an intake register at -1.0 ps, FF) and routes their nets
 # alone. Its result replaces 5_route.odb for the final stage.
 held: $(STAMPS)/held.$(HELD_DIGEST)
@@ -531,16 +536,34 @@ HOLD_ESTIMATES_DB    ?= 5_3_fillcell.odb
 HOLD_ESTIMATES_SPEF  ?= 5_4_eco_before.spef
 HOLD_ESTIMATES_SDC   ?= 5_route.sdc
 HOLD_ESTIMATES_LIMIT ?= 15
+# Absolute path of a clock-only extraction (make clock-route-trial), read
+# into the global-route estimates as a third kind; empty leaves it out
+HOLD_ESTIMATES_CLOCK_SPEF ?=
 
-.PHONY: hold-estimates
+.PHONY: hold-estimates clock-route-trial
 
 hold-estimates:
 	rm -f $(LOGS)/5_hold_estimates.log
 	-$(BACKEND) run NUM_CORES=2 RUN_SCRIPT=scripts/hold_estimates.tcl RUN_LOG_NAME_STEM=5_hold_estimates \
 	  HOLD_ESTIMATES_DB=$(HOLD_ESTIMATES_DB) HOLD_ESTIMATES_SPEF=$(HOLD_ESTIMATES_SPEF) \
 	  HOLD_ESTIMATES_SDC=$(HOLD_ESTIMATES_SDC) \
-	  HOLD_ESTIMATES_LIMIT=$(HOLD_ESTIMATES_LIMIT)
+	  HOLD_ESTIMATES_LIMIT=$(HOLD_ESTIMATES_LIMIT) HOLD_ESTIMATES_CLOCK_SPEF=$(HOLD_ESTIMATES_CLOCK_SPEF)
 	grep -q "^Hold estimates complete" $(LOGS)/5_hold_estimates.log
+
+# Trial: the clock nets of a copy of the global-routed database routed in
+# detail alone and extracted (flow/clock_route.tcl), in a folder of its
+# own, at the route's thread count; no stage reads the result. Then
+#   make hold-estimates HOLD_ESTIMATES_CLOCK_SPEF=$(abspath $(CLOCK_TRIAL_RESULTS))/5_1_clock.spef
+CLOCK_TRIAL_WORK    = $(BUILD)/trial_clock/orfs
+CLOCK_TRIAL_RESULTS = $(CLOCK_TRIAL_WORK)/results/asap7/muskrat_tf/base
+
+clock-route-trial: $(STAMPS)/grt.$(CTS_DIGEST)
+	rm -rf $(CLOCK_TRIAL_WORK) && mkdir -p $(CLOCK_TRIAL_RESULTS)
+	cp $(RESULTS)/5_1_grt.odb $(RESULTS)/5_1_grt.sdc $(CLOCK_TRIAL_RESULTS)/
+	$(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/backend.mk \
+	  WORK_HOME=$(CLOCK_TRIAL_WORK) NUM_CORES=$(ROUTE_CORES) DONT_USE_CELLS='$(DONT_USE)' \
+	  run RUN_SCRIPT=flow/clock_route.tcl RUN_LOG_NAME_STEM=5_1_clock
+	grep -q '^Clock route complete' $(CLOCK_TRIAL_WORK)/logs/asap7/muskrat_tf/base/5_1_clock.log
 
 # Picture of a placed or routed database: macros, cells by unit and pins
 PYTHON_EXE ?= python3

@@ -12,9 +12,12 @@
 # split into launch clock arrival, data delay and required time, so that the
 # change of slack between the two can be laid on the clock or the data.
 # A third figure combines the estimate's data delay with the extraction's
-# clock arrivals, which is what a repair before routing would see if the
-# clock nets were routed first. Fails on a missing file, an empty endpoint
-# list or an endpoint without a path.
+# clock arrivals (with their coupling to the routed signal wires). With
+# HOLD_ESTIMATES_CLOCK_SPEF, the extraction of the clock nets routed alone
+# (make clock-route-trial) is read into the global-route estimates as a
+# third kind of estimate, which is what a repair before routing would see
+# if the clock nets were routed first. Fails on a missing file, an empty
+# endpoint list or an endpoint without a path.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(HOLD_ESTIMATES_DB) $::env(HOLD_ESTIMATES_SDC)
@@ -32,6 +35,10 @@ proc fail {message} {
 
 if {![file exists $spef]} {
   fail "hold_estimates: no extraction $spef"
+}
+set clock_spef [expr {[info exists ::env(HOLD_ESTIMATES_CLOCK_SPEF)] ? $::env(HOLD_ESTIMATES_CLOCK_SPEF) : ""}]
+if {$clock_spef ne "" && ![file exists $clock_spef]} {
+  fail "hold_estimates: no clock extraction $clock_spef"
 }
 
 # Launch arrival, data arrival and required time of the worst hold path to
@@ -110,6 +117,22 @@ set estimated [dict create]
 foreach kind $kinds {
   estimate_parasitics -$kind
   dict set estimated $kind [read_parts $endpoints "$kind estimates"]
+}
+
+# With HOLD_ESTIMATES_CLOCK_SPEF (make clock-route-trial's extraction of
+# the clock nets routed alone), that file is read by corner name into the
+# global-route estimates, which replaces the parasitics of the nets in it
+# alone: what a repair before routing would see in a flow that routed the
+# clock nets first.
+if {$clock_spef ne ""} {
+  if {"global_routing" ni $kinds} {
+    fail "hold_estimates: a clock extraction needs the global routes"
+  }
+  foreach corner $::env(CORNERS) {
+    read_spef -name $corner $clock_spef
+  }
+  lappend kinds clock_route
+  dict set estimated clock_route [read_parts $endpoints "global-route estimates with routed clocks"]
 }
 
 # ------------------------------------------------------------------------------

@@ -74,18 +74,7 @@ foreach net [$block getNets] {
     incr stray
   }
 }
-set stream [open $::env(RESULTS_DIR)/5_1_clock_wires.tcl w]
-set unrouted 0
-foreach net $clocks {
-  set wire [$net getWire]
-  if {$wire eq "NULL"} {
-    incr unrouted
-    puts "Clock route: [$net getName] has no wire"
-    continue
-  }
-  puts $stream [list [$net getName] [wire_ops $wire]]
-}
-close $stream
+set unrouted [wire_write $clocks $::env(RESULTS_DIR)/5_1_clock_wires.tcl "Clock route"]
 puts "Clock route: [llength $clocks] clock nets written, $unrouted unrouted, $stray other nets given a wire"
 if {$unrouted || $stray} {
   error "clock_route: $unrouted clock nets unrouted, $stray other nets given a wire"

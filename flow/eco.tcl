@@ -42,27 +42,6 @@ source [file join [file dirname [info script]] hold_cells.tcl]
 # incremental global route then overflowed (GRT-0116).
 set hold_margin 9
 
-proc worst_slack {side} {
-  set worst 0.0
-  foreach corner $::env(CORNERS) {
-    set worst [expr {min($worst, [sta::worst_slack_scene [sta::find_scene $corner] $side])}]
-  }
-  return $worst
-}
-
-proc read_extraction {spef} {
-  foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $spef
-  }
-}
-
-proc write_hold_reports {stem} {
-  foreach corner $::env(CORNERS) {
-    report_checks -path_delay min -scenes [sta::find_scene $corner] -group_path_count 20 \
-      -endpoint_path_count 1 -format end > $::env(REPORTS_DIR)/${stem}_$corner.rpt
-  }
-}
-
 # ------------------------------------------------------------------------------
 # Timing of the routed database as the router left it
 # ------------------------------------------------------------------------------
@@ -107,17 +86,7 @@ if {[worst_slack min] < 0.0} {
     -max_buffer_percent 3 -verbose
 }
 
-# RSZ-0032 counts the last pass only, so the new cells are counted here
-set changed [dict create]
-set added 0
-dict for {name now} [instance_state] {
-  if {![dict exists $instances_before $name]} {
-    incr added
-    dict set changed $name 1
-  } elseif {[dict get $instances_before $name] ne $now} {
-    dict set changed $name 1
-  }
-}
+lassign [changed_cells $instances_before] changed added
 puts "ECO: $added cells added, [expr {[dict size $changed] - $added}] moved or resized by the repair"
 puts "ECO: estimated timing after the repair"
 source $summary

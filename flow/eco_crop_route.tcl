@@ -214,18 +214,7 @@ if {[file exists $report]} {
 puts "ECO crop: $markers router markers"
 
 # Wires of the routed nets
-set stream [open $::env(RESULTS_DIR)/${stem}_wires.tcl w]
-set unrouted 0
-foreach net $changed {
-  set wire [$net getWire]
-  if {$wire eq "NULL"} {
-    incr unrouted
-    puts "ECO crop: [$net getName] has no wire"
-    continue
-  }
-  puts $stream [list [$net getName] [wire_ops $wire]]
-}
-close $stream
+set unrouted [wire_write $changed $::env(RESULTS_DIR)/${stem}_wires.tcl "ECO crop"]
 set stray 0
 foreach net [$block getNets] {
   if {[$net isSpecial] && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {

@@ -14,9 +14,7 @@ source [file join [file dirname [info script]] hold_cells.tcl]
 set stem $::env(ECO_HELD_STEM)
 
 # Extraction of the start, from its own session
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(RESULTS_DIR)/$::env(ECO_HELD_SPEF)
-}
+read_extraction $::env(RESULTS_DIR)/$::env(ECO_HELD_SPEF)
 puts "ECO held: timing of the start"
 source $summary
 
@@ -31,16 +29,7 @@ global_route -start_incremental
 hold_repair -setup_margin 0 -hold_margin $::env(ECO_HELD_MARGIN) \
   -max_buffer_percent $::env(ECO_HELD_BUFFER_PERCENT) -verbose
 
-set changed [dict create]
-set added 0
-dict for {name now} [instance_state] {
-  if {![dict exists $instances_before $name]} {
-    incr added
-    dict set changed $name 1
-  } elseif {[dict get $instances_before $name] ne $now} {
-    dict set changed $name 1
-  }
-}
+lassign [changed_cells $instances_before] changed added
 puts "ECO held: $added cells added, [expr {[dict size $changed] - $added}] moved or resized by the repair"
 puts "ECO held: estimated timing after the repair"
 source $summary

@@ -97,18 +97,7 @@ detailed_route -output_drc $::env(REPORTS_DIR)/${stem}_drc.rpt \
 puts [format "ECO held: detailed_route took %.1f minutes" [expr {([clock seconds] - $routed) / 60.0}]]
 
 # Wires of the changed nets
-set stream [open $::env(RESULTS_DIR)/${stem}_wires.tcl w]
-set unrouted 0
-foreach net $changed {
-  set wire [$net getWire]
-  if {$wire eq "NULL"} {
-    incr unrouted
-    puts "ECO held: [$net getName] has no wire"
-    continue
-  }
-  puts $stream [list [$net getName] [wire_ops $wire]]
-}
-close $stream
+set unrouted [wire_write $changed $::env(RESULTS_DIR)/${stem}_wires.tcl "ECO held"]
 set stray 0
 foreach net [$block getNets] {
   if {[$net isSpecial] && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {

@@ -39,27 +39,6 @@ set stem           $::env(ECO_ROUND_STEM)
 # judged; its result depends on the count.
 set_thread_count 8
 
-proc worst_slack {side} {
-  set worst 0.0
-  foreach corner $::env(CORNERS) {
-    set worst [expr {min($worst, [sta::worst_slack_scene [sta::find_scene $corner] $side])}]
-  }
-  return $worst
-}
-
-proc read_extraction {spef} {
-  foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $spef
-  }
-}
-
-proc write_hold_reports {name} {
-  foreach corner $::env(CORNERS) {
-    report_checks -path_delay min -scenes [sta::find_scene $corner] -group_path_count 20 \
-      -endpoint_path_count 1 -format end > $::env(REPORTS_DIR)/${name}_$corner.rpt
-  }
-}
-
 # The endpoints that global route reported, on the given parasitics
 proc write_correlation {name} {
   correlation_write $::env(REPORTS_DIR)/${name}.txt "extracted" \
@@ -111,17 +90,7 @@ if {[worst_slack min] * 1e12 < $hold_margin} {
     -max_buffer_percent $buffer_percent -verbose
 }
 
-# RSZ-0032 counts the last pass only, so the new cells are counted here
-set changed [dict create]
-set added 0
-dict for {name now} [instance_state] {
-  if {![dict exists $instances_before $name]} {
-    incr added
-    dict set changed $name 1
-  } elseif {[dict get $instances_before $name] ne $now} {
-    dict set changed $name 1
-  }
-}
+lassign [changed_cells $instances_before] changed added
 puts "ECO: $added cells added, [expr {[dict size $changed] - $added}] moved or resized by the repair"
 puts "ECO: estimated timing after the repair"
 source $summary

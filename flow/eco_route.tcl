@@ -12,6 +12,47 @@ proc instance_state {} {
   return $state
 }
 
+# Cells added, moved or resized since instance_state gave instances_before:
+# a dict keyed by instance name, and the count of added cells. RSZ-0032
+# counts a repair's last pass only, so the new cells are counted here.
+proc changed_cells {instances_before} {
+  set changed [dict create]
+  set added 0
+  dict for {name now} [instance_state] {
+    if {![dict exists $instances_before $name]} {
+      incr added
+      dict set changed $name 1
+    } elseif {[dict get $instances_before $name] ne $now} {
+      dict set changed $name 1
+    }
+  }
+  return [list $changed $added]
+}
+
+# Worst slack over the corners (seconds), max for setup and min for hold
+proc worst_slack {side} {
+  set worst 0.0
+  foreach corner $::env(CORNERS) {
+    set worst [expr {min($worst, [sta::worst_slack_scene [sta::find_scene $corner] $side])}]
+  }
+  return $worst
+}
+
+# One extraction for every corner (the kit has one rule set)
+proc read_extraction {spef} {
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+  }
+}
+
+# Worst hold paths of each corner into REPORTS_DIR/STEM_CORNER.rpt
+proc write_hold_reports {stem} {
+  foreach corner $::env(CORNERS) {
+    report_checks -path_delay min -scenes [sta::find_scene $corner] -group_path_count 20 \
+      -endpoint_path_count 1 -format end > $::env(REPORTS_DIR)/${stem}_$corner.rpt
+  }
+}
+
 # Pins of each signal net
 proc net_state {} {
   set state [dict create]

@@ -154,3 +154,22 @@ proc wire_encode {net ops} {
   $encoder end
   return $wire
 }
+
+# Wires of the nets as steps, one line a net (name, steps), into a file that
+# flow/eco_splice.tcl reads; a net without a wire is named under the
+# label and left out. Returns the count of such nets.
+proc wire_write {nets file label} {
+  set stream [open $file w]
+  set unrouted 0
+  foreach net $nets {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+      incr unrouted
+      puts "$label: [$net getName] has no wire"
+      continue
+    }
+    puts $stream [list [$net getName] [wire_ops $wire]]
+  }
+  close $stream
+  return $unrouted
+}

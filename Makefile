@@ -202,28 +202,40 @@ $(STAMPS)/eco.$(ECO_DIGEST): $(STAMPS)/route.$(ROUTE_DIGEST)
 # fills and extracts it. scripts/eco_route_check.tcl reads START beside the
 # repair for its checker markers, then the result: held wires unchanged, no
 # new checker marker, no open net, no antenna violation, legal placement.
-HELD       = $(BACKEND) run
-HELD_CHECK = $(BACKEND) run RUN_SCRIPT=scripts/eco_route_check.tcl CHECK_WINDOWS=4
+# The ROUND_ variables name the flow call and folders: the base's, or the
+# ECO revision's in a make call with ROUND_REVISION=eco (eco-layout).
+ifeq ($(ROUND_REVISION),eco)
+ROUND_RUN      = $(ECO_BACKEND) run
+ROUND_RESULTS  = $(ECO_RESULTS)
+ROUND_LOGS     = $(ECO_LOGS)
+ROUND_REPORTS  = $(ECO_REPORTS)
+else
+ROUND_RUN      = $(BACKEND) run
+ROUND_RESULTS  = $(RESULTS)
+ROUND_LOGS     = $(LOGS)
+ROUND_REPORTS  = $(REPORTS)
+endif
+ROUND_CHECK    = $(ROUND_RUN) RUN_SCRIPT=scripts/eco_route_check.tcl CHECK_WINDOWS=4
 
 define held_round
-	rm -f $(RESULTS)/$(1)_* $(RESULTS)/$(1).* $(REPORTS)/$(1)_* $(LOGS)/$(1)_*
-	( $(HELD_CHECK) NUM_CORES=4 RUN_LOG_NAME_STEM=$(1)_start_check CHECK_DB=$(2) \
+	rm -f $(ROUND_RESULTS)/$(1)_* $(ROUND_RESULTS)/$(1).* $(ROUND_REPORTS)/$(1)_* $(ROUND_LOGS)/$(1)_*
+	( $(ROUND_CHECK) NUM_CORES=4 RUN_LOG_NAME_STEM=$(1)_start_check CHECK_DB=$(2) \
 	    CHECK_STEM=$(1)_start > /dev/null 2>&1 ) & check=$$!; \
-	$(HELD) RUN_SCRIPT=flow/eco_held_edit.tcl RUN_LOG_NAME_STEM=$(1)_edit ECO_HELD_STEM=$(1) \
+	$(ROUND_RUN) RUN_SCRIPT=flow/eco_held_edit.tcl RUN_LOG_NAME_STEM=$(1)_edit ECO_HELD_STEM=$(1) \
 	  ECO_HELD_START=$(2) ECO_HELD_SPEF=$(3) ECO_HELD_MARGIN=$(4) ECO_HELD_BUFFER_PERCENT=$(5); \
-	grep -q '^ECO held edit complete' $(LOGS)/$(1)_edit.log || { wait $$check; exit 1; }; \
-	$(if $(6),$(HELD) RUN_SCRIPT=flow/eco_held_free.tcl RUN_LOG_NAME_STEM=$(1)_free ECO_HELD_STEM=$(1) \
+	grep -q '^ECO held edit complete' $(ROUND_LOGS)/$(1)_edit.log || { wait $$check; exit 1; }; \
+	$(if $(6),$(ROUND_RUN) RUN_SCRIPT=flow/eco_held_free.tcl RUN_LOG_NAME_STEM=$(1)_free ECO_HELD_STEM=$(1) \
 	  ECO_HELD_START=$(2) ECO_HELD_FREE_LAYERS='$(6)'; \
-	grep -q '^ECO held free complete' $(LOGS)/$(1)_free.log || { wait $$check; exit 1; }; )\
-	$(HELD) RUN_SCRIPT=flow/eco_held_route.tcl RUN_LOG_NAME_STEM=$(1)_route ECO_HELD_STEM=$(1); \
+	grep -q '^ECO held free complete' $(ROUND_LOGS)/$(1)_free.log || { wait $$check; exit 1; }; )\
+	$(ROUND_RUN) RUN_SCRIPT=flow/eco_held_route.tcl RUN_LOG_NAME_STEM=$(1)_route ECO_HELD_STEM=$(1); \
 	wait $$check; \
-	grep -q '^Check: checker took' $(LOGS)/$(1)_start_check.log
-	grep -q '^ECO held route complete' $(LOGS)/$(1)_route.log
-	$(HELD) RUN_SCRIPT=flow/eco_splice.tcl RUN_LOG_NAME_STEM=$(1)_splice ECO_HELD_STEM=$(1)
-	grep -q '^ECO splice complete' $(LOGS)/$(1)_splice.log
-	$(HELD_CHECK) RUN_LOG_NAME_STEM=$(1)_check CHECK_DB=$(1).odb CHECK_STEM=$(1) \
+	grep -q '^Check: checker took' $(ROUND_LOGS)/$(1)_start_check.log
+	grep -q '^ECO held route complete' $(ROUND_LOGS)/$(1)_route.log
+	$(ROUND_RUN) RUN_SCRIPT=flow/eco_splice.tcl RUN_LOG_NAME_STEM=$(1)_splice ECO_HELD_STEM=$(1)
+	grep -q '^ECO splice complete' $(ROUND_LOGS)/$(1)_splice.log
+	$(ROUND_CHECK) RUN_LOG_NAME_STEM=$(1)_check CHECK_DB=$(1).odb CHECK_STEM=$(1) \
 	  CHECK_REFERENCE=$(1)_edit.odb CHECK_BASELINE=$(1)_start_check_drc.rpt
-	grep -q '^ECO ROUTE CHECK PASS' $(LOGS)/$(1)_check.log
+	grep -q '^ECO ROUTE CHECK PASS' $(ROUND_LOGS)/$(1)_check.log
 endef
 
 # The round routes the signal wires again, so coupling to the kept clock
@@ -254,14 +266,9 @@ $(STAMPS)/held.$(HELD_DIGEST): $(STAMPS)/eco.$(ECO_DIGEST)
 # round's check reads the whole database; the held nets named in its new
 # markers are freed in turn. The round ends at the first check that passes, and fails
 # after RELEASE_PASSES passes, on a step that fails, or on markers that
-# name no held net. The ROUND_ variables name the flow call and folders; a
-# target may set them to a flow variant's own.
+# name no held net. The ROUND_ variables (held_round, above) name the flow
+# call and folders.
 RELEASE_PASSES ?= 5
-ROUND_RUN      = $(BACKEND) run
-ROUND_RESULTS  = $(RESULTS)
-ROUND_LOGS     = $(LOGS)
-ROUND_REPORTS  = $(REPORTS)
-ROUND_CHECK    = $(ROUND_RUN) RUN_SCRIPT=scripts/eco_route_check.tcl CHECK_WINDOWS=4
 
 define release_check_start
 ( $(ROUND_CHECK) NUM_CORES=4 RUN_LOG_NAME_STEM=$(1)_start_check CHECK_DB=$(2) \
@@ -746,6 +753,7 @@ eco-mutants: eco-rtl
 ECO_WORK    = $(ECO_DIR)/orfs
 ECO_RESULTS = $(ECO_WORK)/results/asap7/muskrat_tf/eco
 ECO_LOGS    = $(ECO_WORK)/logs/asap7/muskrat_tf/eco
+ECO_REPORTS = $(ECO_WORK)/reports/asap7/muskrat_tf/eco
 ECO_VIEWS   = $(BUILD)/muskrat_tf_eco
 ECO_VERILOG = $(patsubst rtl/%,$(ECO_DIR)/rtl/%,$(VERILOG_FILES))
 ECO_CORES  ?= 8
@@ -758,12 +766,13 @@ ECO_BACKEND = $(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_
               WORK_HOME=$(ECO_WORK) FLOW_VARIANT=eco NUM_CORES=$(ECO_CORES) DONT_USE_CELLS='$(DONT_USE)' \
               VERILOG_FILES='$(ECO_VERILOG)'
 
-ECO_LAYOUT_INPUTS = flow/eco_revision.tcl flow/eco_route.tcl flow/clock_sinks.tcl eco/patch_cells.py flow/hold_cells.tcl
+ECO_LAYOUT_INPUTS = flow/eco_revision.tcl flow/eco_route.tcl flow/clock_sinks.tcl eco/patch_cells.py \
+                    $(sort $(HELD_INPUTS) flow/eco_extract.tcl)
 
 ECO_SYNTH_DIGEST  := $(call digest,$(SYNTH_DIGEST),$(ECO_PATCH))
-ECO_LAYOUT_DIGEST := $(call digest_code,$(ECO_SYNTH_DIGEST) $(FINAL_DIGEST),$(ECO_LAYOUT_INPUTS))
+ECO_LAYOUT_DIGEST := $(call digest_code,$(ECO_SYNTH_DIGEST) $(FINAL_DIGEST) $(HELD_MARGIN) $(HELD_PERCENT),$(ECO_LAYOUT_INPUTS))
 
-.PHONY: eco-synth eco-layout eco-scan-shift
+.PHONY: eco-synth eco-layout eco-scan-shift revision-held-round
 
 eco-synth: $(ECO_DIR)/stamps/synth.$(ECO_SYNTH_DIGEST)
 
@@ -776,7 +785,11 @@ $(ECO_DIR)/stamps/synth.$(ECO_SYNTH_DIGEST): $(ECO_DIR)/stamps/rtl.$(ECO_RTL_DIG
 	touch $@
 
 # The run target does not pass OpenROAD's exit status, so the log's last
-# line is checked.
+# line is checked. The revision's route of every signal wire moves hold by
+# a few picoseconds (+1.1 ps at FF in run r22, with no repair after it), so
+# a held-wire round at the base's margin follows it on its extraction
+# (revision-held-round). Should that round's check fail, the revision keeps
+# its route without it, and 6_1_held.result says which.
 eco-layout: $(ECO_DIR)/stamps/layout.$(ECO_LAYOUT_DIGEST)
 
 $(ECO_DIR)/stamps/layout.$(ECO_LAYOUT_DIGEST): $(STAMPS)/final.$(FINAL_DIGEST) $(ECO_DIR)/stamps/synth.$(ECO_SYNTH_DIGEST)
@@ -790,6 +803,17 @@ $(ECO_DIR)/stamps/layout.$(ECO_LAYOUT_DIGEST): $(STAMPS)/final.$(FINAL_DIGEST) $
 	$(ECO_BACKEND) run RUN_SCRIPT=flow/eco_revision.tcl RUN_LOG_NAME_STEM=6_0_eco_revision \
 	  ECO_START=6_0_base.odb ECO_START_SDC=6_0_base.sdc ECO_PATCH=$(abspath $(ECO_RESULTS))/6_0_patch.tcl
 	grep -q '^ECO revision complete' $(ECO_LOGS)/6_0_eco_revision.log
+	cp $(ECO_RESULTS)/6_0_base.sdc $(ECO_RESULTS)/5_route.sdc
+	$(ECO_BACKEND) run RUN_SCRIPT=flow/eco_extract.tcl RUN_LOG_NAME_STEM=6_1_round_extract \
+	  ECO_ROUND_START=6_1_fill.odb ECO_ROUND_STEM=6_1_round
+	grep -q '^Extraction complete' $(ECO_LOGS)/6_1_round_extract.log
+	cp $(ECO_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/6_1_round.odb
+	if $(MAKE) --no-print-directory revision-held-round ROUND_REVISION=eco; then \
+	  cp $(ECO_RESULTS)/6_1_held.odb $(ECO_RESULTS)/6_1_fill.odb; \
+	  echo "ECO revision: held round passed, its database is the revision's" | tee $(ECO_RESULTS)/6_1_held.result; \
+	else \
+	  echo "ECO revision: held round FAILED, the revision keeps its route without it" | tee $(ECO_RESULTS)/6_1_held.result; \
+	fi
 	cp $(ECO_RESULTS)/6_0_base.sdc $(ECO_RESULTS)/6_1_fill.sdc
 	$(ECO_BACKEND) do-6_report do-gds
 	cp $(ECO_RESULTS)/6_final.odb $(ECO_VIEWS)/final.odb
@@ -819,3 +843,8 @@ eco-scan-shift: eco-layout
 	    > $(BUILD)/eco_scan_shift_bad.log 2>&1; then \
 	    echo "scan_shift passed the revision with chain 7 cut"; exit 1; \
 	fi
+
+# The held-wire round on the ECO revision's routed database, in the
+# revision's folders: called by eco-layout with ROUND_REVISION=eco
+revision-held-round:
+	$(call held_round,6_1_held,6_1_round.odb,6_1_round_before.spef,$(HELD_MARGIN),$(HELD_PERCENT))

@@ -81,6 +81,14 @@ foreach net [$block getNets] {
 puts "ECO held: $held nets made special with $shapes shapes, [llength $changed] nets to route"
 puts [format "ECO held: conversion took %.1f minutes" [expr {([clock seconds] - $start) / 60.0}]]
 
+# A repair that changed nothing leaves no net to route
+if {![llength $changed]} {
+  close [open $::env(RESULTS_DIR)/${stem}_wires.tcl w]
+  puts "ECO held: no net to route"
+  puts "ECO held route complete"
+  exit
+}
+
 # The first route's stored access points are removed. Kept, they name pins
 # of special nets, and the router stops with DRT-0300 after routing.
 set points 0

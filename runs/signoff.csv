@@ -2,33 +2,33 @@ name,figure,value
 muskrat_tf,bench_block_words_per_17_cycles,15.34
 muskrat_tf,bench_cycles,7769
 muskrat_tf,bench_cycles_per_track,33.99
-muskrat_tf,cell_area_um2,11135.1
+muskrat_tf,cell_area_um2,11023.4
 muskrat_tf,core_area_um2,83619.3
 muskrat_tf,die_area_um2,84873.2
 muskrat_tf,excepted_endpoints,332
 muskrat_tf,exceptions,18
-muskrat_tf,hold_slack_ns,0.002059
+muskrat_tf,hold_slack_ns,0.004649
 muskrat_tf,max_delays_ns,1
 muskrat_tf,period_ns,1.0395
-muskrat_tf,power_mw,90.4794
-muskrat_tf,setup_slack_ns,0.073758
+muskrat_tf,power_mw,90.4612
+muskrat_tf,setup_slack_ns,0.071278
 muskrat_tf,synth_cells,66141
 muskrat_tf,timed_endpoints,50890
-muskrat_tf,wire_length_um,426958
+muskrat_tf,wire_length_um,425152
 muskrat_tf_eco,bench_block_words_per_17_cycles,15.34
 muskrat_tf_eco,bench_cycles,7769
 muskrat_tf_eco,bench_cycles_per_track,33.99
-muskrat_tf_eco,cell_area_um2,11142.5
+muskrat_tf_eco,cell_area_um2,11030.8
 muskrat_tf_eco,cells_changed,0
 muskrat_tf_eco,core_area_um2,83619.3
 muskrat_tf_eco,die_area_um2,84873.2
 muskrat_tf_eco,excepted_endpoints,332
 muskrat_tf_eco,exceptions,18
-muskrat_tf_eco,hold_slack_ns,0.001071
+muskrat_tf_eco,hold_slack_ns,0.003653
 muskrat_tf_eco,max_delays_ns,1
 muskrat_tf_eco,period_ns,1.0395
-muskrat_tf_eco,power_mw,90.4833
-muskrat_tf_eco,setup_slack_ns,0.075715
+muskrat_tf_eco,power_mw,90.4662
+muskrat_tf_eco,setup_slack_ns,0.07267
 muskrat_tf_eco,synth_cells,65821
 muskrat_tf_eco,timed_endpoints,50906
-muskrat_tf_eco,wire_length_um,429271
+muskrat_tf_eco,wire_length_um,427314

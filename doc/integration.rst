@@ -162,8 +162,8 @@ captures, resets or loses its clock while ``scan_en`` is high.
 8. Figures of the last run
 ==========================
 
-The figures below are those of the final databases of run r18 (base)
-and run r19 (ECO revision), read from the clock report (``make clocks``)
+The figures below are those of the final databases of run r23 (both
+revisions, release 1.1), read from the clock report (``make clocks``)
 and the hand-off views (``make view-figures``, which reads the first entry
 of each Liberty table: the smallest load or input slew). The SRAM macros
 have a typical timing view only, which the constraints derate by 10% at
@@ -174,24 +174,31 @@ the power and the IR drop) is an estimate.
 ============================================ ========== ========== ==========
 Figure, base revision                        Slow       Typical    Fast
 ============================================ ========== ========== ==========
-``clk`` insertion delay, mean of registers   431 ps     --         268 ps
-``clk`` skew at the registers                167 ps     --         127 ps
-clock-to-output, ``trk_out_tvalid``          715 ps     557 ps     464 ps
-hold requirement, ``trk_in_tvalid``          336 ps     253 ps     206 ps
-setup requirement, ``trk_in_tvalid``         -100 ps    -90 ps     -84 ps
+``clk`` insertion delay, mean of registers   430 ps     --         268 ps
+``clk`` skew at the registers                163 ps     --         123 ps
+clock-to-output, ``trk_out_tvalid``          794 ps     610 ps     504 ps
+hold requirement, ``trk_in_tvalid``          337 ps     254 ps     206 ps
+setup requirement, ``trk_in_tvalid``         -98 ps     -88 ps     -82 ps
 ============================================ ========== ========== ==========
 
-The ECO revision's views differ from these by at most 4 ps, as the next
+Release 1.1 repairs hold with the kit's delay cells, which put more
+delay on the output paths at the slow corner than the buffer chains of
+release 1.0: the clock-to-output of ``trk_out_tvalid`` rose from 715 ps
+to 794 ps there (464 to 504 ps at fast), still inside the block's output
+budget of section 6 (794 ps less 430 ps of insertion). A chip built
+against release 1.0's views must be timed again with these.
+
+The ECO revision's views differ from these by at most 3 ps, as the next
 table shows. Its clock tree is the base's, with two flops added on
 existing leaves, and the sign-off run gives the same insertion delay
-(431 ps at the slow corner) and skew (167 ps).
+(430 ps at the slow corner) and a skew of 164 ps.
 
 ============================================ ========== ========== ==========
 Figure, ECO revision                         Slow       Typical    Fast
 ============================================ ========== ========== ==========
-clock-to-output, ``trk_out_tvalid``          719 ps     560 ps     467 ps
+clock-to-output, ``trk_out_tvalid``          797 ps     612 ps     506 ps
 hold requirement, ``trk_in_tvalid``          336 ps     253 ps     206 ps
-setup requirement, ``trk_in_tvalid``         -100 ps    -90 ps     -84 ps
+setup requirement, ``trk_in_tvalid``         -96 ps     -86 ps     -81 ps
 ============================================ ========== ========== ==========
 
 Supply, from the sign-off runs of both revisions: a static drop of 0.65%
@@ -205,9 +212,9 @@ The timing-view figures include the block's clock insertion delay, since
 the views are referred to the ``clk`` pin. A negative setup requirement
 means that the data may arrive after the edge at the pin.
 
-The block's own hold margin at the fast corner is small: +2.1 ps in the
-base and +1.1 ps in the ECO revision (sign-off, runs r18 and r19), both
-at fit SRAM inputs. Flat timing of a chip with the block's netlist and
+The block's own hold margin at the fast corner is +4.6 ps in the base
+and +3.7 ps in the ECO revision (sign-off, run r23; +2.1 and +1.1 ps in
+release 1.0). Flat timing of a chip with the block's netlist and
 SPEF can read hold inside a block a few picoseconds worse than the block
 alone, so the chip's flat hold analysis must include the block's
 internal paths and not rely on the timing views alone.

@@ -634,6 +634,15 @@ after global and detailed routing, 5,500 in all (about 7% of the cells).
 The input class falls only if the chip guarantees a minimum input delay,
 and the branch class only with a tree that balances gated branches against
 the free tree more closely than the stock builder does.
+
+Up to run r22 every hold repair chained BUFx2 cells (about 11 ps each at
+FF), since the platform's list of cells not to use bars the kit's delay
+cells HB1xp67 to HB4xp67 together with the weak logic cells. From run r23
+each hold repair may use the LVT delay cells, and takes HB4xp67 (about
+29 ps at FF for 1.4 times a BUFx2's area). The same tree then needs 2,221
+buffers where it needed 4,468, at the same worst slack, and the block
+3,398 in all (run r23: 328 at global route, 846 and 3 in the two rounds
+on the routed database), within the budget, which stands.
 At 16 lanes the fit comes to about 32,800 cells. The 12,292 flip-flops are
 the largest single share, led by the loader's 1,280 slot counts, the
 duplicate entries and the record registers between units.

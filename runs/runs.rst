@@ -30,6 +30,7 @@ r19   a3d3289 ECO sign-off   +75.7     0          +1.1      0        0     --
 r20   6caa937 trial sign-off +73.8     0          +2.1      0        13    --
 r21   a3d3289 detailed route +18.1     0          +4.7      0        0     --
 r22   b4370cc GDS, release   +73.8     0          +2.1      0        0     47,814
+r23   0a48005 GDS, release   +71.3     0          +4.6      0        0     47,702
 ===== ======= ============== ========= ========== ========= ======== ===== ==========
 
 Runs r01 and r02 are at 16 fit lanes, the others at 8. Runs r06 and r08
@@ -67,7 +68,10 @@ replaced machine (runs/r21_rebuild.rst): its slack is the global route's
 after repair, and its DRC count the router's last iteration. Run r22 is
 the rebuild, sign-off and release of both revisions on the next machine
 (runs/r22_rebuild.rst); its slack and DRC count are the base's sign-off
-run's, and its area the cell area after routing plus the macros. Run r20's trials ran at
+run's, and its area the cell area after routing plus the macros. Run r23
+is the clock-first trial and the rebuild from the tree on with the kit's
+delay cells in every hold repair (runs/r23_delay_cells.rst); its slack,
+DRC count and area are taken as run r22's. Run r20's trials ran at
 commits that are not in the history; 6caa937 holds the last version of
 their scripts (see the run record).
 The hold misses of r02 and r04 are the fit macros' 50 ps hold requirement

@@ -9,63 +9,76 @@ in ASAP7 at 962 MHz with 14 SRAM macros, from hand-written SystemVerilog
 through OpenROAD-flow-scripts with the project's own floorplan, grid, scan
 and clock scripts.
 
-![Routed layout, run r22](runs/r22_routed.png)
+![Routed layout, run r23](runs/r23_routed.png)
 
-The picture is the base's final database of run r22 (stages of commit b4370cc), drawn by
+The picture is the base's final database of run r23 (stages of commit 0a48005), drawn by
 `scripts/layout_picture.py`: the ten 2048x39 SRAMs along the south edge,
 the four hit banks along the north edge, and the standard cells coloured by
 unit.
 
 ## Status
 
-**Released as 1.0 (tag `v1.0`).** Both revisions pass the sign-off
-command (`SIGNOFF PASS`) and its release bars at commits of this
-history, on databases rebuilt from an empty build folder in run r22.
+**Released as 1.1 (tag `v1.1`).** Both revisions pass the sign-off
+command (`SIGNOFF PASS`) and its release bars on the databases of run
+r23, built at commit 0a48005; the tag is on the commit that records them. Release 1.0 (tag `v1.0`, run r22) stands
+as it was.
 
-Run r22 (runs/r22_rebuild.rst) rebuilt both revisions from an empty build
-folder on the current machine and ran the sign-off command and its
-release bars on each:
-- Base: final database of the stages at commit b4370cc (`make route`
-  and `make final`, 1 hour 55 minutes from an empty build folder).
-  `SIGNOFF PASS muskrat_tf: 28 passed` in its `--record` run (`make
-  signoff-base SIGNOFF_JOBS=8 SIGNOFF_ARGS=--record` at commit 825cdaf,
-  28 minutes), whose figures equal run r18's, and `SIGNOFF PASS
+Run r23 (runs/r23_delay_cells.rst) changed the flow in three places and
+rebuilt both revisions from the clock tree on (synthesis, floorplan and
+placement are run r22's, whose inputs did not change):
+- Every hold repair may now use the kit's delay cells HB1xp67 to
+  HB4xp67 (`flow/hold_cells.tcl`), which the platform's list of cells not
+  to use bars with the weak drives. The tree's repair needs 2,221 hold
+  buffers where it needed 4,468, and the block 3,398 in all where it
+  needed 6,289, within the specification's budget of 5,500.
+- The held-wire round repairs to 7 ps (5 before), which leaves +4.6 ps
+  of hold at FF after its route, against +2.1 ps in run r22.
+- The ECO revision's stage ends with a held-wire round on its own
+  extraction (+1.1 ps at FF before, with no repair after its route).
+
+Sign-off in run r23:
+- Base: `SIGNOFF PASS muskrat_tf: 28 passed; not applicable: frozen,
+  antenna, rebuilt, levels, faults, record` (`make signoff-base
+  SIGNOFF_JOBS=8 SIGNOFF_ARGS=--record` at 0a48005, 40 minutes with the
+  own checks, beside the revision's layout stage), and `SIGNOFF PASS
   muskrat_tf: 29 passed; not applicable: frozen, antenna, rebuilt,
-  levels, faults` in its `--release` run. The target's own checks and
-  the hand-off views pass.
-- ECO revision: `make eco-layout` on that base (stage scripts of
-  a3d3289, unchanged since), 50 minutes. `SIGNOFF PASS muskrat_tf_eco: 29
-  passed; not applicable: antenna, rebuilt, levels, faults, record` in
-  its `--record` run (`make signoff-eco SIGNOFF_JOBS=8
-  SIGNOFF_ARGS=--record` at commit 92e4b64, 27 minutes), whose figures
-  equal run r19's, and `SIGNOFF PASS muskrat_tf_eco: 30 passed; not
-  applicable: antenna, rebuilt, levels, faults` in its `--release` run. Its own
-  checks (scan shift through the revision's chains, SLVT share, full
-  scan shift) and hand-off views pass.
+  levels, faults` in its `--release` run (27 minutes). The target's own
+  checks pass, and the hand-off views are built and read back.
+- ECO revision: `make eco-layout` on that base (66 minutes, its route of
+  every signal wire 42 minutes at 12 threads, then its held-wire round),
+  and `SIGNOFF PASS muskrat_tf_eco: 29 passed; not applicable: antenna,
+  rebuilt, levels, faults, record` (`make signoff-eco SIGNOFF_JOBS=8
+  SIGNOFF_ARGS=--record` at 0a48005, 24 minutes for the command), then
+  `SIGNOFF PASS muskrat_tf_eco: 30 passed; not applicable: antenna,
+  rebuilt, levels, faults` in its `--release` run. Its own checks (scan shift
+  through the revision's chains, SLVT share, full scan shift) and
+  hand-off views pass.
 - The release runs are the command's own, with the same arguments as
   `make release`, one for each revision. The figures of both `--record`
   runs are in `runs/signoff.csv`. `signoff/pending` is empty.
-- Every stage repeated the figures of runs r13 to r19, and the layouts
-  are those of runs r18 and r19; the two long routes now run at 14 threads (8 and 12
-  before) with the same router iterations. On this machine the first
-  route took 28 minutes and the ECO stage 46, against 133 and about 170
-  on the machine before.
 
-Earlier, runs r18 and r19 had signed off and released both revisions on
-a machine that was then replaced, with their build folder and with
-commits that are not in this history (marked "lost" in the records).
+Run r23 also tried the clock-first flow that run r22 pointed to (route
+the clock nets first and repair hold on their extraction): the clock
+nets routed alone lack the coupling to the signal wires routed later,
+about 10 ps of arrival at FF that varies by 18 ps, so hold estimated on
+them is further from the routed block's than the global-route estimate
+is, and the flow was not built (`make clock-route-trial`, kept as a
+trial).
 
-Open beyond the release: the hold buffers exceed their budget, the
-revision's stage routes every signal wire again rather than the touched
-nets alone, and the incremental repair round of a few hundred buffers in
-30 minutes is not met (see the open items below).
+Open beyond the release: the revision's stage routes every signal wire
+again rather than the touched nets alone, and the incremental repair
+round of a few hundred buffers in 30 minutes is not met (see the open
+items below).
 
 Runs r18 to r20 (runs/r18_held_round.rst to runs/r20_release_round.rst)
 tried held-wire routes of only the touched nets, in the revision's stage
 and in a repair round on the base. Their checks found new Corner Spacing
-markers between new and held wires, so no stage uses them. Run r15
-signed off the base first (stages a671d14), with two ECO rounds that each
-routed every signal wire.
+markers between new and held wires once the rounds held hundreds of
+nets, so only the small held-wire rounds (a few endpoints) are stages.
+Runs r15, r18 and r22 signed off the base with ECO rounds that each
+routed every signal wire; runs r18 and r19 on a machine that was then
+replaced, with commits that are not in this history (marked "lost" in
+the records).
 
 The RTL is frozen at commit f4f8fb1, the last change to `rtl/`. The core
 was sized from 10,156 um2 of cells, estimated from the synthesized 8-lane
@@ -77,47 +90,48 @@ check). From here on an RTL change needs a reason from a report, a review
 row or a failing test, given in its commit.
 
 The table gives every target against its measured result, with the commit
-and run that produced it. The base's stages are run r22's, at b4370cc,
-which repeat the figures of runs r13 (to detailed routing) and r18 (ECO,
-held and final stages). Each stage is keyed by the content of its inputs,
+and run that produced it. The base's stages are run r23's: synthesis to
+placement at b4370cc (run r22, unchanged since), the tree to the final
+database at 0a48005. Each stage is keyed by the content of its inputs,
 so `make` at the newest commit reuses all of them. CI (`.ci/run`, a
 clean clone with an empty home) passed at 6b1b6c6 in 30 minutes and at
 b57652c in 21 (run r21), and earlier in 25 to 40 minutes, the longer
 runs beside a router run. On the current machine it passed at 92e4b64
-in 14 minutes, beside the revision's release run (run r22).
+in 14 minutes (run r22), and at bd9157e in 13 minutes beside the
+revision's release run and views (run r23).
 
 | Target | Limit | Measured | Commit, run | State |
 |---|---|---|---|---|
-| Core clock at SS, 5% OCV, 30 ps uncertainty | setup slack >= 0 | +73.8 ps SS, +199.9 ps TT, +262.5 ps FF; shift +702.6 ps SS; TNS 0 (sign-off) | 825cdaf (stages b4370cc), r22; the same in r18 | closed |
-| Hold at every corner, FF included | >= 0 | +11.1 ps SS, +11.6 ps TT, +2.1 ps FF, both modes, TNS 0 (sign-off); -30.3/-30.3/-29.1 ps on the routed database before the ECO stage | 825cdaf (stages b4370cc), r22; the same in r18 | closed |
-| Hold buffers | 5,500 (specification section 10, derived again) | 4,468 after the tree, 640 at global route, 1,173 in the ECO round and 8 in the held round, 6,289 in all | b4370cc, r22 (the same in r18) | open: 789 over the budget |
-| One-cycle hit-search loop | met in one cycle, one bank read a step | setup met after routing; assertion and trace pass in the bench | 825cdaf (stages b4370cc), r22 | closed |
-| Sustained rate | at most 34 cycles a track (8 lanes) | 33.99 | 825cdaf (stages b4370cc), r22 bench | closed |
-| Die area | at most 84,874 um2 | 84,873 um2 (291.33 um square) | 825cdaf (stages b4370cc), r22 | closed |
-| Logic cells | plan 52,000, size bar 78,000 | 61,623 at 8 lanes | 825cdaf (stages b4370cc), r22 | closed (size check) |
+| Core clock at SS, 5% OCV, 30 ps uncertainty | setup slack >= 0 | +71.3 ps SS, +196.0 ps TT, +247.7 ps FF; shift +699.9 ps SS; TNS 0 (sign-off) | 0a48005, r23 | closed |
+| Hold at every corner, FF included | >= 0 | +10.9 ps SS, +11.8 ps TT, +4.6 ps FF, both modes, TNS 0 (sign-off); -11.4 / -10.9 ps at SS / FF on the routed database before the ECO stage (r22: -30.3 / -29.1) | 0a48005, r23 | closed |
+| Hold buffers | 5,500 (specification section 10, derived again) | 2,221 after the tree, 328 at global route, 846 in the ECO round and 3 in the held round, 3,398 in all (mostly HB4xp67 delay cells; r22: 6,289 BUFx2) | 0a48005, r23 | closed |
+| One-cycle hit-search loop | met in one cycle, one bank read a step | setup met after routing; assertion and trace pass in the bench | 0a48005, r23 | closed |
+| Sustained rate | at most 34 cycles a track (8 lanes) | 33.99 | 0a48005, r23 bench | closed |
+| Die area | at most 84,874 um2 | 84,873 um2 (291.33 um square) | 0a48005, r23 | closed |
+| Logic cells | plan 52,000, size bar 78,000 | 61,623 at 8 lanes | 0a48005, r23 | closed (size check) |
 | Starting utilization | 56% | 55.66% placed | d41565a, r13 | closed |
-| SLVT share | at most 35% of cells | 21.54% of 73,685 cells (base) after routing (own check; fails at a 10% limit); 21.54% of 73,758 cells (ECO revision) | 825cdaf (stages b4370cc), r22 | closed |
-| Utilization, cell area | 56% starting | 57.55% after routing, cell area 11,135 um2, wire 426,958 um | 825cdaf (stages b4370cc), r22 | measured |
-| Floorplan, scan and port-buffer targets | pin sides, macro row, chains within 10%, a buffer at every port | pass; chains 758 to 759 and 91; fails on each of 7 damaged copies | 825cdaf (stages b4370cc), r22 (sign-off target) | closed |
-| Port-register clock offset | within 52.0 ps of the mean | 44.8 ps SS, 17.9 ps FF after routing (own report, `make clocks`); sign-off clocks pass | 825cdaf (stages b4370cc), r22 | closed |
-| Clock pins on trunk nets, clock slew | none; at most 60 ps | none (own report, and it fails on a copy with a trunk sink); clock slew 46.1 ps; sign-off clocks pass | 825cdaf (stages b4370cc), r22 | closed |
-| Capacitance, slew, port buffers | within Liberty, a buffer at every port | sign-off electrical pass | 825cdaf (stages b4370cc), r22 | closed |
-| Clock skew and insertion | reported | 167 ps skew and 431 ps mean at SS, 127 ps and 268 ps at FF (sign-off and own report); clock slew 46.1 ps; port-register skew 44.8 ps | 825cdaf (stages b4370cc), r22 | measured |
-| Testbench, workload trace, coverage, mutants | pass | bench 14 of 14, coverage (lines 99.6%, branches 98.6%) and mutants (96.7%, control 100%) pass, two known survivors | 825cdaf (stages b4370cc), r22 | closed |
-| Gate simulation, equivalence, RTL, size, structure, crossings | pass | pass on the final netlist | 825cdaf (stages b4370cc), r22 | closed |
-| DRC, routing | clean | 0 markers on the kit deck (58,720 markers in 17 rules that stock blocks break, not judged); routing pass (router's checker afresh, opens, shorts) | 825cdaf (stages b4370cc), r22 | closed |
-| LVS | clean | pass (metal and vias traced to the cells' pins; the kit has no LVS deck) | 825cdaf (stages b4370cc), r22 | closed |
-| IR drop, power | 3% per rail; workload power | 0.65% (4.53 mV) static; 90.5 mW on the workload, of which 74.0 mW SRAMs | 825cdaf (stages b4370cc), r22 | closed (estimates) |
-| Scan shift, four-state reset run | pass | all 17 chains shift on the full final netlist and on the reduced one, base (12,221 scan flops) and ECO revision (12,223, its two new flops in chains); four-state pass (base); each fails on its damaged copy | 825cdaf and 92e4b64 (stages b4370cc), r22 | closed |
-| Detailed routing | clean, in reasonable time | 0 violations; first route 28 min at 14 threads, 31.7 GB peak, the same iterations as r13, r17 and r21 (133 min at 8 threads on the machine before); the ECO round's route of every signal wire 40 min at 14 threads, 34.0 GB peak (r18: 156 min at 12 threads on the machine before); the revision's route: see the ECO revision row | b4370cc, r22 | closed |
-| Repair on the routed database | a few hundred buffers routed in 30 min | held-wire round: 8 buffers, 19 nets routed in 1.2 min at 8 threads, check pass (r22, the base's `make held`; 3.4 min in r18 on the machine before). Release round (r20, trial only): 462 buffers at 10 ps, 926 nets routed in one cropped pass of 18.3 min at 8 threads, then passes of 1.6 to 7.8 min on the nets that markers name; no trial ended clean (new Corner Spacing markers after each pass: 35, 28, 12 in the first trial; 34, 29 in the third, stopped after 72 min); the sign-off drc check on one result found 13 corner-to-corner faults (M2.S.6, M3.S.6), its slack check agreed with the round's within 3.5 ps | b4370cc, r22; lost commits 3793561 to f165a9c (scripts as in 6caa937), r20 | open |
-| Whole sign-off run, base | SIGNOFF PASS | SIGNOFF PASS muskrat_tf: 28 passed; 6 not applicable (`--record`, 28 min at 8 jobs beside the revision's layout); release bars: SIGNOFF PASS muskrat_tf: 29 passed; 5 not applicable (28 min at 8 jobs); own checks pass | 825cdaf (stages b4370cc), r22 | closed |
-| ECO revision | SIGNOFF PASS | SIGNOFF PASS muskrat_tf_eco: 29 passed; 5 not applicable (`--record`, 27 min at 8 jobs). Setup +75.7 / +199.7 / +262.3 ps, hold +12.5 / +11.5 / +1.1 ps at SS / TT / FF, both modes, TNS 0; 95 cells added (2 flops), 22 removed, 0 moved or resized; every signal wire routed again in 38 min at 12 threads (33.0 GB); own checks pass; release bars: SIGNOFF PASS muskrat_tf_eco: 30 passed; 4 not applicable (28 min at 8 jobs) | 92e4b64 (base stages b4370cc), r22 | closed |
-| Hand-off views, ECO revision | built and read back | built from the revision's final database, one session a corner: VIEWS CHECK PASS (666 ports, 291.330 um square, three corners), each of 4 damaged copies fails; clock to `trk_out_tvalid` 718.5 / 559.9 / 467.3 ps | 92e4b64 (base stages b4370cc), r22 | closed |
-| Hand-off views, base | built and read back | GDS, LEF, Liberty and SPEF at three corners (one session a corner), netlist, SDC of both modes, from the final database (14 minutes with the check); VIEWS CHECK PASS (666 ports, 291.330 um square), and each of 4 damaged copies fails; clock to `trk_out_tvalid` 714.6 / 556.5 / 464.4 ps | 825cdaf (stages b4370cc), r22 | closed |
+| SLVT share | at most 35% of cells | 22.42% of 70,794 cells (base) after routing (own check; fails at a 10% limit); 22.42% of 70,867 cells (ECO revision) | 0a48005, r23 | closed |
+| Utilization, cell area | 56% starting | 57.42% after routing, cell area 11,023 um2, wire 425,152 um | 0a48005, r23 | measured |
+| Floorplan, scan and port-buffer targets | pin sides, macro row, chains within 10%, a buffer at every port | pass; chains 758 to 759 and 91; fails on each of 7 damaged copies | 0a48005, r23 (sign-off target) | closed |
+| Port-register clock offset | within 52.0 ps of the mean | 45.1 ps SS, 18.5 ps FF after routing (own report, `make clocks`); sign-off clocks pass | 0a48005, r23 | closed |
+| Clock pins on trunk nets, clock slew | none; at most 60 ps | none (own report, and it fails on a copy with a trunk sink); clock slew 46.5 ps; sign-off clocks pass | 0a48005, r23 | closed |
+| Capacitance, slew, port buffers | within Liberty, a buffer at every port | sign-off electrical pass | 0a48005, r23 | closed |
+| Clock skew and insertion | reported | 163 ps skew and 430 ps mean at SS, 123 ps and 268 ps at FF (sign-off and own report); clock slew 46.5 ps; port-register skew 45.1 ps | 0a48005, r23 | measured |
+| Testbench, workload trace, coverage, mutants | pass | bench 14 of 14, coverage (lines 99.6%, branches 98.6%) and mutants (96.7%, control 100%) pass, two known survivors | 0a48005, r23 | closed |
+| Gate simulation, equivalence, RTL, size, structure, crossings | pass | pass on the final netlist | 0a48005, r23 | closed |
+| DRC, routing | clean | 0 markers on the kit deck (58,196 markers in the rules that stock blocks break, not judged); routing pass (router's checker afresh, opens, shorts) | 0a48005, r23 | closed |
+| LVS | clean | pass (metal and vias traced to the cells' pins; the kit has no LVS deck) | 0a48005, r23 | closed |
+| IR drop, power | 3% per rail; workload power | 0.65% (4.53 mV) static; 90.5 mW on the workload, of which 74.0 mW SRAMs | 0a48005, r23 | closed (estimates) |
+| Scan shift, four-state reset run | pass | all 17 chains shift on the full final netlist and on the reduced one, base (12,221 scan flops) and ECO revision (12,223, its two new flops in chains); four-state pass (base); each fails on its damaged copy | 0a48005, r23 | closed |
+| Detailed routing | clean, in reasonable time | 0 violations; first route 31.4 min at 14 threads, 31.5 GB peak (14,951 violations after the first iteration); the ECO round's route of every signal wire 37.5 min at 14 threads, 33.2 GB peak; the revision's route: see the ECO revision row | 0a48005, r23 | closed |
+| Repair on the routed database | a few hundred buffers routed in 30 min | held-wire round at 7 ps: 3 cells, 12 nets routed in 0.6 min at 8 threads with 70,849 nets held, check pass (r23, the base's `make held`; r22: 8 buffers, 19 nets, 1.2 min); the same round after the ECO revision's route: 2 nets routed in 0.4 min, check pass (r23). Release round (r20, trial only): 462 buffers at 10 ps, 926 nets routed in one cropped pass of 18.3 min at 8 threads, then passes of 1.6 to 7.8 min on the nets that markers name; no trial ended clean (new Corner Spacing markers after each pass: 35, 28, 12 in the first trial; 34, 29 in the third, stopped after 72 min); the sign-off drc check on one result found 13 corner-to-corner faults (M2.S.6, M3.S.6), its slack check agreed with the round's within 3.5 ps | 0a48005, r23; lost commits 3793561 to f165a9c (scripts as in 6caa937), r20 | open |
+| Whole sign-off run, base | SIGNOFF PASS | SIGNOFF PASS muskrat_tf: 28 passed; 6 not applicable (`--record`, 40 min with the own checks at 8 jobs beside the revision's layout); release bars: SIGNOFF PASS muskrat_tf: 29 passed; 5 not applicable (27 min at 6 jobs); own checks pass | 0a48005, r23 | closed |
+| ECO revision | SIGNOFF PASS | SIGNOFF PASS muskrat_tf_eco: 29 passed; 5 not applicable (`--record`, 24 min at 8 jobs). Setup +72.7 / +193.5 / +247.0 ps, hold +11.2 / +11.6 / +3.7 ps at SS / TT / FF, both modes, TNS 0; 95 cells added (2 flops), 22 removed, 0 moved or resized; every signal wire routed again in 42 min at 12 threads (32.0 GB), then a held-wire round (4 endpoints under 7 ps, no cell changed, check pass); own checks pass; release bars: SIGNOFF PASS muskrat_tf_eco: 30 passed; 4 not applicable (30 min at 6 jobs) | 0a48005, r23 | closed |
+| Hand-off views, ECO revision | built and read back | built from the revision's final database, one session a corner: VIEWS CHECK PASS (666 ports, 291.330 um square, three corners), each of 4 damaged copies fails; clock to `trk_out_tvalid` 796.7 / 612.1 / 506.4 ps | 0a48005, r23 | closed |
+| Hand-off views, base | built and read back | GDS, LEF, Liberty and SPEF at three corners (one session a corner), netlist, SDC of both modes, from the final database; VIEWS CHECK PASS (666 ports, 291.330 um square), and each of 4 damaged copies fails; clock to `trk_out_tvalid` 793.8 / 609.6 / 504.0 ps (714.6 / 556.5 / 464.4 in run r22: the delay cells on the output paths) | 0a48005, r23 | closed |
 
 The sign-off command is run on each revision's final database by
-`make signoff`; in run r22 its two parts ran as `make signoff-base` and
+`make signoff`; in runs r22 and r23 its two parts ran as `make signoff-base` and
 `make signoff-eco`, each with `SIGNOFF_JOBS=8 SIGNOFF_ARGS=--record` (the
 command, then the own checks). `make release` then runs the release bars
 on each revision.
@@ -135,7 +149,8 @@ reproduces the base's recorded trace. Its layout stage (`make eco-layout`)
 maps the patch from the two synthesis netlists (`eco/patch_cells.py`) and
 adds the cells to the base's final database with every base cell locked
 (`flow/eco_revision.tcl`), then routes every signal wire again on the kept
-guides with the clock nets' wires kept. On r18's final database (run r19)
+guides with the clock nets' wires kept, and ends with a held-wire round
+on its extraction (run r23). On r18's final database (run r19)
 it added 95 cells (2 flops, each on a clock leaf of its own branch and in
 the nearest scan chain), removed 22 whose outputs were no longer read,
 and moved or resized none, and its route took 111 minutes to no
@@ -144,13 +159,13 @@ violation (91 minutes on r15's database in run r16).
 ## Open items and known weaknesses
 
 - The ECO revision's layout stage routes every signal wire of the block
-  again (38 minutes at 12 threads in run r22, 33.0 GB; 111 minutes on
-  the machine before), not the touched
-  nets only, which the revision's plan asks for. In run r20 one build of
-  the stage routed only its 213 touched nets with the release round
-  (lost commit 3793561): four passes in 62 minutes, and the round's check
-  still found 32 new markers, almost all Corner Spacing between new and
-  held wires, so the stage failed and was put back to r19's (lost commit 9587dfe; the stage's scripts are those of a3d3289).
+  again (42 minutes at 12 threads in run r23, 32.0 GB), not the touched nets only, which the revision's
+  plan asks for; a held-wire round on its own extraction follows (run
+  r23). In run r20 one build of the stage routed only its 213 touched
+  nets with the release round (lost commit 3793561): four passes in 62
+  minutes, and the round's check still found 32 new markers, almost all
+  Corner Spacing between new and held wires, so the stage failed and was
+  put back to r19's (lost commit 9587dfe).
 - The stock final report gives a static IR drop of 3.06% on VDD and
   3.19% on VSS at the slow corner on the revision (run r19), over the 3%
   budget. It feeds the grid with the stock settings and is not the
@@ -158,38 +173,30 @@ violation (91 minutes on r15's database in run r16).
 - A whole rebuild with both revisions' sign-off and release runs takes
   about four hours on this machine (run r22: 1 hour 55 minutes to the
   base's final database, about 45 minutes for the revision's layout, and
-  half an hour for each sign-off or release run). On the machine before,
-  the same stages took more than a working session, and a replaced
+  half an hour for each sign-off or release run; run r23 rebuilt from the
+  tree on in 1 hour 46 minutes to the base's final database). A replaced
   machine has three times cost the project its signed-off databases
   (runs r16, r19 and r21).
 - Hold after routing needs the ECO stage: the margins before routing
-  leave misses of up to 30 ps (run r13), at the scan link from the reset
-  synchronizer to `u_fit/chip_enable[2]`, the fit's enable registers and
-  the fit SRAMs' write enables, whose clocks come over buffer-pair wires
-  of up to 233 um. Its round routes every signal wire again (168 minutes
-  in run r18, 46 in run r22 on this machine), and the coupling of the new wires to the kept clock wires
-  moved two endpoints below zero (-3.6 ps at a fit SRAM write enable),
-  which the held-wire round then repaired. The flow's worst hold after it
-  is +2.1 ps at FF. The ECO revision's route of every signal wire has no
-  repair after it and left +1.1 ps at FF (sign-off, at a fit SRAM's chip
-  enable), so a revision whose route moved that endpoint further would
-  fail. The hold estimates report of run r22 (`make hold-estimates`)
-  lays most of the error on the clock: the estimates put clock arrivals
-  about 40 ps late, and their launch-to-capture difference moves hold
-  slack by up to 10 ps, while data delays change by under 3.4 ps for 95%
-  of the 5,337 endpoints near zero. With extracted clock arrivals the
-  endpoints at or above 5 ps that miss hold extracted fall from 42 to 10
-  at FF, so routing the clock nets before the repair at global route
-  would leave about ten endpoints for the held-wire round. That flow was
-  not built.
-- Hold buffers: 6,289 in all, 789 over the specification's budget of
-  5,500. The ECO round added 1,173 at a 9 ps margin, which covers the
-  spread of a route of every signal wire (an 8 ps margin left misses in
-  run r15), where the budget assumed an incremental repair of about 250.
-  A held-wire round on the routed database in its place would need a
-  small margin only, since it changes no other wire; at 1,173 buffers it
-  was started in run r18 (first iteration 595 violations in about 12
-  minutes) but not finished.
+  leave misses of up to 11 ps (run r23; 30 ps in run r13 with BUFx2 hold
+  buffers), at fit SRAM write enables and fit enable registers whose
+  clocks come over buffer-pair wires of up to 233 um. Its round routes
+  every signal wire again (43 minutes in run r23), and the coupling of
+  the new wires to the kept clock wires moves arrivals by a few
+  picoseconds, which the held-wire round at 7 ps then repairs. The
+  flow's worst hold after it is +4.6 ps at FF (sign-off). The hold
+  estimates report of run r22 lays most of the error before routing on
+  the clock (estimated arrivals about 40 ps late, and up to 10 ps of
+  launch-to-capture difference); run r23's clock-first trial showed that
+  routing the clock nets first does not remove it, since the clock nets
+  routed alone lack the coupling to the signal wires routed after them
+  (slack change 5% to 95% of -12.3 to +10.6 ps at FF, against -9.8 to
+  +2.2 ps on global-route estimates).
+- Hold buffers: within the budget since run r23 (3,398 of 5,500), with
+  the kit's delay cells. The ECO round still adds 846 at a 9 ps margin,
+  which covers the spread of a route of every signal wire (an 8 ps
+  margin left misses in run r15), where the budget assumed an
+  incremental repair of about 250.
 - The incremental repair round (a few hundred buffers routed clean in
   under 30 minutes at 8 threads) is not met. On this OpenROAD a route of
   a routed block sweeps the whole die in each of the router's first
@@ -220,29 +227,31 @@ violation (91 minutes on r15's database in run r16).
   router also moves neighbours' and clock trunks' wires whatever their
   wire type or dont_touch setting, so it was not tried on this block. On
   the platform's example design, wires made FIXED through a DEF were kept
-  by a later route (run r22 record, section 2), so it is worth a trial.
+  by a later route (run r22 record, section 2). It was not tried in run
+  r23 either: the router's public source (`src/drt/src/io/io.cpp`) reads
+  FIXED and ROUTED regular wiring alike as initial routing, so a FIXED
+  wire is as open to rip-up as any other where it breaks a rule.
 - Detailed routing takes about two hours at 8 threads and 30 GB, most of
   it on M2 violations at the cells' pins. Lowering the global-route
   capacity of M2 and M3 moved the first iteration from 16,097 to 15,253
   violations only. No pin-access fix was tried.
-- Hold buffers (4,468 after the tree) exceed the plan's 3,300. The
-  specification's size section derives a new budget from their classes;
+- Hold buffers after the tree (2,221 in run r23, 4,468 with BUFx2 cells
+  before) stand under the plan's 3,300 since the delay cells were freed.
+  Their causes are those that the specification's size section lists:
   the skew between gated branches and the free tree (62 ps spread of
   branch means at SS) and the port budgets' minimum input delay of 0
-  account for 85% of them, and neither was changed.
+  account for most of them, and neither was changed.
 - The ECO scripts repeat code (the `duplicates` tool lists these pairs):
-  the timing procedures of `flow/eco.tcl` stand again in
-  `flow/eco_repair.tcl`, its changed-cell count in `flow/eco_repair.tcl`
-  and `flow/eco_held_edit.tcl`, and its rewiring loop in
-  `flow/eco_revision.tcl`; the wire-shape walk of
-  `flow/eco_held_route.tcl` in `scripts/eco_route_check.tcl`, and the
-  patch walk twice within that check. They were not merged, since that
-  would change the inputs of the stages that run r18 built. The release
-  round's trial scripts of run r20 add two more: the special-wiring
-  conversion and wire write-out of `flow/eco_held_route.tcl` stand again
-  in `flow/eco_crop_route.tcl`, and that script's region test in
-  `flow/eco_probe.tcl`; they were left as run, since a merge would not be
-  run again before this session's end.
+  the rewiring loop of `flow/eco.tcl` stands again in
+  `flow/eco_revision.tcl`; the wire-shape walk of `flow/eco_held_route.tcl`
+  in `scripts/eco_route_check.tcl`, and the patch walk twice within that
+  check; the special-wiring conversion of `flow/eco_held_route.tcl` in the
+  release round's `flow/eco_crop_route.tcl`, and that script's region
+  test in `flow/eco_probe.tcl`. Run r23 merged the timing procedures, the
+  changed-cell count and the wire write-out into `flow/eco_route.tcl` and
+  `flow/wire_steps.tcl` (commit cf44a44), and the stages that use them
+  ran on the merged scripts; the trials that use them (release round,
+  repair trials, clock-route trial) were not run again after the merge.
 - Two mutants survive that no input allowed by the interface can show
   (runs/r08).
 - The scan shift simulations have zero delay, so they show the chains'
@@ -251,7 +260,7 @@ violation (91 minutes on r15's database in run r16).
 - The workload's cycles per track is an average over the steady state, not
   a check of every 34-cycle window.
 - CI took 21 to 40 minutes against an aim of 20 on the machine before,
-  and 14 minutes on the current one (92e4b64, run r22). The ECO runs are
+  and 14 minutes on the current one (92e4b64, run r22; 13 minutes at bd9157e, run r23). The ECO runs are
   not part of `make ci`.
 - The ECO run that writes `SKIP_MARKED` during an event relies on margins:
   the write waits behind an APB read (about 8 `pclk` cycles), so that the
@@ -296,18 +305,19 @@ and the installed `signoff` command, which is the project's sign-off.
 | `make bench` | lock, design and testbench checks on the RTL |
 | `make mutants` | mutants and coverage |
 | `make synth`, `make floorplan`, `make place` | flow stages; each reruns when the content of its inputs changes |
-| `make cts`, `make grt`, `make route`, `make eco`, `make held`, `make final` | clock tree, global route with hold repair, detailed route and fill, one hold repair round on the extracted routed database (routing the signal wires again), a held-wire round for the endpoints left under 5 ps, final database, GDS and netlist |
+| `make cts`, `make grt`, `make route`, `make eco`, `make held`, `make final` | clock tree, global route with hold repair, detailed route and fill, one hold repair round on the extracted routed database (routing the signal wires again), a held-wire round for the endpoints left under 7 ps (`HELD_MARGIN`), final database, GDS and netlist; every hold repair may use the kit's delay cells (`flow/hold_cells.tcl`) |
 | `make eco-repair-trial-held`, `make eco-repair-trial-held-free` | held-wire hold repair round on the final database (`HELD_TRIAL_MARGIN`, default 8 ps; `HELD_TRIAL_PERCENT`, default 1%), the second also freeing the wires on M1 and M2 over the new cells; no later stage reads the result |
 | `make eco-repair-trial-release` | the release round on the final database (`HELD_TRIAL_MARGIN`, `HELD_TRIAL_PERCENT`, `RELEASE_PASSES`, default 5): the repair, then passes that route the round's nets in a cropped copy with every other wire held (`flow/eco_crop_route.tcl`), probe the new wires with the router's checker (`flow/eco_probe.tcl`) and free the held nets that markers name (`flow/eco_held_release.tcl`), until the round's check passes; no later stage reads the result |
 | `make eco-repair-trial-release-signoff` | the release round's result through the final report and GDS steps, then the sign-off command's drc and slack checks on it |
 | `make eco-repair-trial-route`, `make eco-repair-trial`, `make eco-repair-trial-route-held` | older trials of the round on the detailed route's or the final database; no later stage reads the result |
 | `make hold-classes` | clock skew by branch and hold buffers by class on the tree's database, and the same check failing on a damaged copy |
-| `make hold-estimates` | hold slack of every endpoint near zero on the routed database, extracted and on placement and global-route estimates, split into launch clock, data and required time (`HOLD_ESTIMATES_DB`, `HOLD_ESTIMATES_SPEF`, `HOLD_ESTIMATES_LIMIT`); fails on a missing extraction |
+| `make hold-estimates` | hold slack of every endpoint near zero on the routed database, extracted and on placement and global-route estimates, split into launch clock, data and required time (`HOLD_ESTIMATES_DB`, `HOLD_ESTIMATES_SPEF`, `HOLD_ESTIMATES_LIMIT`), and with `HOLD_ESTIMATES_CLOCK_SPEF` on global-route estimates with a clock-only extraction read in; fails on a missing extraction |
+| `make clock-route-trial` | the clock nets of a copy of the global-routed database routed alone and extracted (`flow/clock_route.tcl`), for `HOLD_ESTIMATES_CLOCK_SPEF`; no stage reads the result |
 | `make signoff` | for each revision (`signoff-base`, `signoff-eco`), the whole sign-off run on its final layout, then the project's own checks on it; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
 | `make release` | the release bars of both revisions, each in a run and folder of its own, after `make signoff` has recorded their figures |
 | `make eco-rtl` | ECO revision's RTL: the patch in `eco/` applied to a copy of `rtl/` in `build/eco/rtl`, stopping on any hunk that does not apply |
 | `make eco-bench`, `make eco-mutants` | lock, design and testbench checks, then mutants and coverage, of the ECO revision's RTL |
-| `make eco-synth`, `make eco-layout` | ECO revision's synthesis netlist, then its final database, GDS, netlist and DEF in `build/muskrat_tf_eco` from the base's final database |
+| `make eco-synth`, `make eco-layout` | ECO revision's synthesis netlist, then its final database, GDS, netlist and DEF in `build/muskrat_tf_eco` from the base's final database, with a held-wire round after its route (`revision-held-round`; `6_1_held.result` in its results says whether the round's database was taken) |
 | `make eco-scan-shift` | a shift through every scan chain of the ECO revision, with its failing copy |
 | `make views` | hand-off views of both revisions (`base-views`, `eco-views`): GDS, LEF abstract, Liberty and SPEF for each corner, netlist, SDC for each mode |
 | `make check-views` | the views of both revisions read back against their final databases (`base-check-views`, `eco-check-views`), and the same check failing on damaged copies |

@@ -257,3 +257,26 @@ incremental repair round of a few hundred buffers in 30 minutes at 8
 threads, which run r23 did not try again (no router run could stand
 beside the sign-off runs in memory). The clock-first flow is settled as
 not helpful on this block.
+
+5. Incremental repair trial
+===========================
+
+After the release runs, ``make eco-repair-trial`` (the incremental round
+of ``flow/eco_repair.tcl`` on the final database: 15 ps margin, at most
+0.5% of the instances as buffers, BUFx2 cells since that trial script
+calls ``repair_timing`` itself, 8 threads) ran once on the merged ECO
+scripts. The checker marked 662 markers on 226 nets of the database read
+back (3.8 minutes), and the repair found 3,243 endpoints under the margin
+and stopped at its buffer limit, as in run r19:
+
+.. code-block:: text
+
+   [INFO RSZ-0046] Found 3243 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 409 hold buffers.
+   [ERROR RSZ-0060] Max buffer count reached.
+
+It reached no route, so the target of a few hundred buffers routed clean
+in 30 minutes at 8 threads stays unmeasured on this machine. A run with a
+smaller margin was not started, since its route would not have ended
+before the session's close.
+

@@ -124,7 +124,7 @@ revision's release run and views (run r23).
 | IR drop, power | 3% per rail; workload power | 0.65% (4.53 mV) static; 90.5 mW on the workload, of which 74.0 mW SRAMs | 0a48005, r23 | closed (estimates) |
 | Scan shift, four-state reset run | pass | all 17 chains shift on the full final netlist and on the reduced one, base (12,221 scan flops) and ECO revision (12,223, its two new flops in chains); four-state pass (base); each fails on its damaged copy | 0a48005, r23 | closed |
 | Detailed routing | clean, in reasonable time | 0 violations; first route 31.4 min at 14 threads, 31.5 GB peak (14,951 violations after the first iteration); the ECO round's route of every signal wire 37.5 min at 14 threads, 33.2 GB peak; the revision's route: see the ECO revision row | 0a48005, r23 | closed |
-| Repair on the routed database | a few hundred buffers routed in 30 min | held-wire round at 7 ps: 3 cells, 12 nets routed in 0.6 min at 8 threads with 70,849 nets held, check pass (r23, the base's `make held`; r22: 8 buffers, 19 nets, 1.2 min); the same round after the ECO revision's route: 2 nets routed in 0.4 min, check pass (r23). Release round (r20, trial only): 462 buffers at 10 ps, 926 nets routed in one cropped pass of 18.3 min at 8 threads, then passes of 1.6 to 7.8 min on the nets that markers name; no trial ended clean (new Corner Spacing markers after each pass: 35, 28, 12 in the first trial; 34, 29 in the third, stopped after 72 min); the sign-off drc check on one result found 13 corner-to-corner faults (M2.S.6, M3.S.6), its slack check agreed with the round's within 3.5 ps | 0a48005, r23; lost commits 3793561 to f165a9c (scripts as in 6caa937), r20 | open |
+| Repair on the routed database | a few hundred buffers routed in 30 min | held-wire round at 7 ps: 3 cells, 12 nets routed in 0.6 min at 8 threads with 70,849 nets held, check pass (r23, the base's `make held`; r22: 8 buffers, 19 nets, 1.2 min); the same round after the ECO revision's route: 2 nets routed in 0.4 min, check pass (r23). Incremental round (`make eco-repair-trial`, r23): stopped in its repair at the 0.5% buffer limit (409 buffers for 3,243 endpoints under 15 ps, RSZ-0060), no route. Release round (r20, trial only): 462 buffers at 10 ps, 926 nets routed in one cropped pass of 18.3 min at 8 threads, then passes of 1.6 to 7.8 min on the nets that markers name; no trial ended clean (new Corner Spacing markers after each pass: 35, 28, 12 in the first trial; 34, 29 in the third, stopped after 72 min); the sign-off drc check on one result found 13 corner-to-corner faults (M2.S.6, M3.S.6), its slack check agreed with the round's within 3.5 ps | 0a48005, r23; lost commits 3793561 to f165a9c (scripts as in 6caa937), r20 | open |
 | Whole sign-off run, base | SIGNOFF PASS | SIGNOFF PASS muskrat_tf: 28 passed; 6 not applicable (`--record`, 40 min with the own checks at 8 jobs beside the revision's layout); release bars: SIGNOFF PASS muskrat_tf: 29 passed; 5 not applicable (27 min at 6 jobs); own checks pass | 0a48005, r23 | closed |
 | ECO revision | SIGNOFF PASS | SIGNOFF PASS muskrat_tf_eco: 29 passed; 5 not applicable (`--record`, 24 min at 8 jobs). Setup +72.7 / +193.5 / +247.0 ps, hold +11.2 / +11.6 / +3.7 ps at SS / TT / FF, both modes, TNS 0; 95 cells added (2 flops), 22 removed, 0 moved or resized; every signal wire routed again in 42 min at 12 threads (32.0 GB), then a held-wire round (4 endpoints under 7 ps, no cell changed, check pass); own checks pass; release bars: SIGNOFF PASS muskrat_tf_eco: 30 passed; 4 not applicable (30 min at 6 jobs) | 0a48005, r23 | closed |
 | Hand-off views, ECO revision | built and read back | built from the revision's final database, one session a corner: VIEWS CHECK PASS (666 ports, 291.330 um square, three corners), each of 4 damaged copies fails; clock to `trk_out_tvalid` 796.7 / 612.1 / 506.4 ps | 0a48005, r23 | closed |

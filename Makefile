@@ -269,6 +269,13 @@ $(STAMPS)/held.$(HELD_DIGEST): $(STAMPS)/eco.$(ECO_DIGEST)
 # name no held net. The ROUND_ variables (held_round, above) name the flow
 # call and folders.
 RELEASE_PASSES ?= 5
+# How the crop holds the nets that keep their wires (flow/eco_crop_route.tcl):
+# special wiring, or regular wiring of type FIXED. A round with FIXED
+# wiring holds them as special wiring in its even passes: the router gives
+# the same route for the same picture, and in run r24 two passes with FIXED
+# wiring rebuilt the same same-net fault on two nets, while a pass with
+# special wiring routed one of them clean.
+RELEASE_HELD   ?= special
 
 define release_check_start
 ( $(ROUND_CHECK) NUM_CORES=4 RUN_LOG_NAME_STEM=$(1)_start_check CHECK_DB=$(2) \
@@ -278,9 +285,11 @@ endef
 define release_passes
 	verdict=1; waited=0; \
 	for pass in $$(seq 1 $(RELEASE_PASSES)); do \
-	  echo "release round $(1): pass $$pass at $$(( ($$(date +%s) - begun) / 60 )) min"; \
+	  held=$(RELEASE_HELD); \
+	  if [ $(RELEASE_HELD) = fixed ] && [ $$((pass % 2)) = 0 ]; then held=special; fi; \
+	  echo "release round $(1): pass $$pass at $$(( ($$(date +%s) - begun) / 60 )) min, held nets as $$held wiring"; \
 	  $(ROUND_RUN) RUN_SCRIPT=flow/eco_crop_route.tcl RUN_LOG_NAME_STEM=$(1)_route_$$pass \
-	    ECO_HELD_STEM=$(1) ECO_CROP_PASS=$$pass; \
+	    ECO_HELD_STEM=$(1) ECO_CROP_PASS=$$pass ECO_CROP_HELD=$$held; \
 	  grep -q '^ECO crop route complete' $(ROUND_LOGS)/$(1)_route_$$pass.log || break; \
 	  if ! grep -q '^ECO crop: 0 router markers' $(ROUND_LOGS)/$(1)_route_$$pass.log; then \
 	    cp $(ROUND_REPORTS)/$(1)_drc.rpt $(ROUND_REPORTS)/$(1)_drc_$$pass.rpt; \
@@ -332,7 +341,7 @@ endef
 # eco-repair-trial runs it on the final database at a 15 ps margin with at
 # most 0.5% of the instances added as buffers.
 .PHONY: eco-repair-trial eco-repair-trial-route eco-repair-trial-held eco-repair-trial-held-free eco-repair-trial-route-held \
-        eco-repair-trial-release
+        eco-repair-trial-release eco-repair-trial-fixed
 
 # The held-wire round on the final routed database, for a round of a few
 # hundred buffers. At 15 ps the database has 4,451 endpoints under the
@@ -361,6 +370,13 @@ eco-repair-trial-route-held: $(STAMPS)/eco.$(ECO_DIGEST)
 eco-repair-trial-release: $(STAMPS)/held.$(HELD_DIGEST)
 	$(call release_round,5_5_release,5_route.odb,5_4_held.spef,$(HELD_TRIAL_MARGIN),$(HELD_TRIAL_PERCENT))
 
+# The same round with the held nets kept as regular wiring of type FIXED
+# in the crop, where the router reads their patches and checks new wires
+# against them as against any fixed shape (flow/eco_crop_route.tcl)
+eco-repair-trial-fixed: RELEASE_HELD = fixed
+eco-repair-trial-fixed: $(STAMPS)/held.$(HELD_DIGEST)
+	$(call release_round,5_5_fixed,5_route.odb,5_4_held.spef,$(HELD_TRIAL_MARGIN),$(HELD_TRIAL_PERCENT))
+
 # The release trial's result through the stock final report and GDS steps,
 # in a flow variant of its own, then the sign-off command's drc and slack
 # checks on it (signoff/muskrat_tf.toml's stage and layout variables)
@@ -369,10 +385,17 @@ TRIAL_RESULTS = $(TRIAL_WORK)/results/asap7/muskrat_tf/trial
 TRIAL_BACKEND = $(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/backend.mk \
                 WORK_HOME=$(TRIAL_WORK) FLOW_VARIANT=trial NUM_CORES=8 DONT_USE_CELLS='$(DONT_USE)'
 
-.PHONY: eco-repair-trial-release-signoff
+# TRIAL_STEM names the round's result: 5_5_release, or 5_5_fixed for
+# eco-repair-trial-fixed-signoff
+TRIAL_STEM   ?= 5_5_release
+
+.PHONY: eco-repair-trial-release-signoff eco-repair-trial-fixed-signoff
+eco-repair-trial-fixed-signoff:
+	$(MAKE) --no-print-directory eco-repair-trial-release-signoff TRIAL_STEM=5_5_fixed
+
 eco-repair-trial-release-signoff:
 	rm -rf $(TRIAL_RESULTS) && mkdir -p $(TRIAL_RESULTS)
-	cp $(RESULTS)/5_5_release.odb $(TRIAL_RESULTS)/6_1_fill.odb
+	cp $(RESULTS)/$(TRIAL_STEM).odb $(TRIAL_RESULTS)/6_1_fill.odb
 	cp $(RESULTS)/6_final.sdc $(TRIAL_RESULTS)/6_1_fill.sdc
 	$(TRIAL_BACKEND) do-6_report do-gds
 	cp $(TRIAL_RESULTS)/6_final.odb $(VIEWS)/trial_release.odb
@@ -766,13 +789,14 @@ ECO_BACKEND = $(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_
               WORK_HOME=$(ECO_WORK) FLOW_VARIANT=eco NUM_CORES=$(ECO_CORES) DONT_USE_CELLS='$(DONT_USE)' \
               VERILOG_FILES='$(ECO_VERILOG)'
 
-ECO_LAYOUT_INPUTS = flow/eco_revision.tcl flow/eco_route.tcl flow/clock_sinks.tcl eco/patch_cells.py \
+ECO_LAYOUT_INPUTS = flow/eco_revision.tcl flow/eco_revision_route.tcl flow/eco_route.tcl flow/clock_sinks.tcl \
+                    eco/patch_cells.py flow/eco_crop_route.tcl flow/eco_probe.tcl flow/eco_held_release.tcl \
                     $(sort $(HELD_INPUTS) flow/eco_extract.tcl)
 
 ECO_SYNTH_DIGEST  := $(call digest,$(SYNTH_DIGEST),$(ECO_PATCH))
 ECO_LAYOUT_DIGEST := $(call digest_code,$(ECO_SYNTH_DIGEST) $(FINAL_DIGEST) $(HELD_MARGIN) $(HELD_PERCENT),$(ECO_LAYOUT_INPUTS))
 
-.PHONY: eco-synth eco-layout eco-scan-shift revision-held-round
+.PHONY: eco-synth eco-layout eco-scan-shift revision-held-round revision-touched-round
 
 eco-synth: $(ECO_DIR)/stamps/synth.$(ECO_SYNTH_DIGEST)
 
@@ -804,6 +828,17 @@ $(ECO_DIR)/stamps/layout.$(ECO_LAYOUT_DIGEST): $(STAMPS)/final.$(FINAL_DIGEST) $
 	  ECO_START=6_0_base.odb ECO_START_SDC=6_0_base.sdc ECO_PATCH=$(abspath $(ECO_RESULTS))/6_0_patch.tcl
 	grep -q '^ECO revision complete' $(ECO_LOGS)/6_0_eco_revision.log
 	cp $(ECO_RESULTS)/6_0_base.sdc $(ECO_RESULTS)/5_route.sdc
+	cp $(ECO_RESULTS)/6_1_touched_edit.odb $(ECO_RESULTS)/6_0_eco_edited.odb
+	if $(MAKE) --no-print-directory revision-touched-round ROUND_REVISION=eco; then \
+	  cp $(ECO_RESULTS)/6_1_touched.odb $(ECO_RESULTS)/6_1_fill.odb; \
+	  echo "ECO revision: touched-net round passed, its database is the revision's route" \
+	    | tee $(ECO_RESULTS)/6_1_touched.result; \
+	else \
+	  echo "ECO revision: touched-net round FAILED, every signal wire is routed again" \
+	    | tee $(ECO_RESULTS)/6_1_touched.result; \
+	  $(ECO_BACKEND) run RUN_SCRIPT=flow/eco_revision_route.tcl RUN_LOG_NAME_STEM=6_0_eco_revision_route && \
+	  grep -q '^ECO revision route complete' $(ECO_LOGS)/6_0_eco_revision_route.log; \
+	fi
 	$(ECO_BACKEND) run RUN_SCRIPT=flow/eco_extract.tcl RUN_LOG_NAME_STEM=6_1_round_extract \
 	  ECO_ROUND_START=6_1_fill.odb ECO_ROUND_STEM=6_1_round
 	grep -q '^Extraction complete' $(ECO_LOGS)/6_1_round_extract.log
@@ -843,6 +878,19 @@ eco-scan-shift: eco-layout
 	    > $(BUILD)/eco_scan_shift_bad.log 2>&1; then \
 	    echo "scan_shift passed the revision with chain 7 cut"; exit 1; \
 	fi
+
+# The route of the revision's touched nets alone: the release round's
+# passes (release_passes) on flow/eco_revision.tcl's edited database, with
+# the kept wires held as regular wiring of type FIXED in the crop, the
+# router's checker reading the base's final database for the baseline
+# markers, and the round's check on the spliced result. Called by
+# eco-layout with ROUND_REVISION=eco.
+revision-touched-round: RELEASE_HELD = fixed
+revision-touched-round:
+	find $(ROUND_RESULTS) $(ROUND_REPORTS) $(ROUND_LOGS) -maxdepth 1 -name '6_1_touched*' \
+	  ! -name 6_1_touched_edit.odb -delete
+	$(call release_check_start,6_1_touched,6_0_base.odb) \
+	$(call release_passes,6_1_touched)
 
 # The held-wire round on the ECO revision's routed database, in the
 # revision's folders: called by eco-layout with ROUND_REVISION=eco

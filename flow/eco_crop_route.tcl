@@ -23,6 +23,22 @@
 #   next step (flow/eco_held_release.tcl) frees the held nets that the
 #   markers name, and the round routes again.
 #
+# ECO_CROP_HELD chooses how the held nets that reach the region are held:
+#
+# - special (default): as fixed special wiring, cut to the region. The
+#   router reads no regular wiring or patches left on a special net, and its
+#   maze adds no corner-to-corner cost around special shapes, so the release
+#   trials of run r20 left Corner Spacing faults against held wires.
+# - fixed: as the same regular wiring, whole, with every path of wire type
+#   FIXED and the pin entries left out (the cells outside the region are
+#   removed). The router reads a net whose first path is FIXED as fixed
+#   (src/drt/src/io/io.cpp of OpenROAD's public source): its route queue
+#   rips up no fixed net (FlexDRWorker::canRipup), its checker reports no
+#   fault between two fixed shapes, and its patches are read as they are.
+#   A held net that has no shape in the region is left out as in the
+#   special mode. The router's picture of each fixed net is its entry
+#   count: one that differs after the route is reported.
+#
 # Every routed net is written as steps to STEM_wires.tcl for
 # flow/eco_splice.tcl; the router's markers go to STEM_drc.rpt.
 
@@ -32,6 +48,10 @@ set stem   $::env(ECO_HELD_STEM)
 set pass   [expr {[info exists ::env(ECO_CROP_PASS)] ? $::env(ECO_CROP_PASS) : 1}]
 set iters  [expr {[info exists ::env(ECO_CROP_END_ITER)] ? $::env(ECO_CROP_END_ITER) : 4}]
 set grow_um [expr {[info exists ::env(ECO_CROP_MARGIN_UM)] ? $::env(ECO_CROP_MARGIN_UM) : 2.0}]
+set held_as [expr {[info exists ::env(ECO_CROP_HELD)] ? $::env(ECO_CROP_HELD) : "special"}]
+if {$held_as ni {special fixed}} {
+  error "eco_crop_route: ECO_CROP_HELD is '$held_as', not special or fixed"
+}
 
 # The routing session needs only the database's technology, cells and
 # wiring; timing is read after the splice.
@@ -106,6 +126,8 @@ if {$guides == 0 && [llength $changed]} {
 # Held nets to special wiring, inside the region
 # ------------------------------------------------------------------------------
 
+proc hold_special {} {
+global block tech held shapes left wire_paths wire_path wire_shape
 set held   0
 set shapes 0
 set left   0
@@ -170,6 +192,85 @@ foreach net [$block getNets] {
   incr held
 }
 puts "ECO crop: $held nets held as special wiring, $shapes shapes inside the region, $left left out"
+}
+
+
+# ------------------------------------------------------------------------------
+# Held nets as fixed regular wiring, where they reach the region
+# ------------------------------------------------------------------------------
+
+# Steps of a wire with every path FIXED and without pin entries
+proc fixed_ops {ops} {
+  set result {}
+  foreach op $ops {
+    switch -- [lindex $op 0] {
+      path                 { lset op 2 FIXED }
+      junction - short - vwire { lset op 3 FIXED }
+      iterm - bterm        { continue }
+    }
+    lappend result $op
+  }
+  return $result
+}
+
+# Whether a held wire has a shape or patch in the region
+proc wire_inside {wire ops} {
+  $::wire_paths begin $wire
+  while {[$::wire_paths getNextPath $::wire_path]} {
+    while {[$::wire_paths getNextShape $::wire_shape]} {
+      set piece [$::wire_shape cget -shape]
+      if {[inside [$piece xMin] [$piece yMin] [$piece xMax] [$piece yMax]]} {
+        return 1
+      }
+    }
+  }
+  foreach step $ops {
+    switch -- [lindex $step 0] {
+      point - point_ext {
+        lassign $step kind x y
+      }
+      rect {
+        lassign $step kind x1 y1 x2 y2
+        if {[inside [expr {$x + $x1}] [expr {$y + $y1}] [expr {$x + $x2}] [expr {$y + $y2}]]} {
+          return 1
+        }
+      }
+    }
+  }
+  return 0
+}
+
+proc hold_fixed {} {
+  global block held left fixed_length
+  set held 0
+  set left 0
+  set fixed_length [dict create]
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    set ops [wire_ops $wire]
+    set reach [wire_inside $wire $ops]
+    odb::dbWire_destroy $wire
+    $net clearGuides
+    if {!$reach} {
+      # Left out as in the special mode: a special net without shapes
+      $net setSpecial
+      incr left
+      continue
+    }
+    set wire [wire_encode $net [fixed_ops $ops]]
+    dict set fixed_length $net [$wire length]
+    incr held
+  }
+  puts "ECO crop: $held nets held as fixed wiring, $left held nets with no shape in the region left out"
+}
+
+if {$held_as eq "fixed"} {
+  hold_fixed
+} else {
+  hold_special
+}
 
 # Cells wholly outside the region
 set removed 0
@@ -220,6 +321,19 @@ foreach net [$block getNets] {
   if {[$net isSpecial] && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
     incr stray
   }
+}
+if {$held_as eq "fixed"} {
+  set moved 0
+  dict for {net length} $fixed_length {
+    set wire [$net getWire]
+    if {$wire eq "NULL" || [$wire length] != $length} {
+      incr moved
+      if {$moved <= 20} {
+        puts "ECO crop: fixed net [$net getName] changed by the router"
+      }
+    }
+  }
+  puts "ECO crop: $moved of [dict size $fixed_length] fixed nets changed by the router"
 }
 puts "ECO crop: [llength $changed] routed nets written, $unrouted unrouted, $stray held nets given a wire"
 if {$unrouted || $stray} {

@@ -14,7 +14,12 @@
 # that no marker names keep the wires of the last pass (STEM_wires.tcl),
 # which are written into the database, so that the next pass routes the
 # nets of the markers alone. STEM_edit.odb is written again in place. A marker that names no held net (a new net against a cell's pin or
-# blockage) frees nothing; if no marker frees a net, the step fails, since
+# blockage) frees nothing. A marker that names only the round's own nets
+# frees no held net, but those nets are routed again in the next pass with
+# every other net of the round held: in the trial with held nets of type
+# FIXED (run r24), the round's check found a same-net spacing fault on M3
+# between two via enclosures of one new net, which the router had not
+# reported. If the markers name no net at all, the step fails, since
 # another route would meet the same markers.
 
 source [file join [file dirname [info script]] wire_steps.tcl]
@@ -117,8 +122,8 @@ dict for {name flag} $names {
 }
 puts "ECO held release: $markers markers in [file tail $source] name [dict size $names] nets:\
  $released held nets freed ($clocks clock nets), $routed already routed by the round"
-if {$released == 0} {
-  error "eco_held_release: the markers name no held net"
+if {$released == 0 && $routed == 0} {
+  error "eco_held_release: the markers name no net"
 }
 if {$unguided} {
   error "eco_held_release: $unguided freed nets have no guides"

@@ -421,42 +421,18 @@ if {!$routed} {
 # ------------------------------------------------------------------------------
 
 # The nets whose pins changed or belong to a new or moved cell lose their
-# wires, the two clock leaves that the new flops join among them; then every
-# other signal wire is removed too and the block is routed again on the
-# guides that the database keeps, as in the base's second ECO round. The
-# other clock nets keep their wires, since a clock wire routed again moved
-# the fit SRAMs' arrival by up to 7.6 ps in run r15. A round that kept every
-# unchanged wire did not converge on this OpenROAD: the router finds 624 M1
-# and 529 M2 spacing markers on the unchanged routed base database and
-# sweeps the whole die in each iteration (run r14).
+# wires, the two clock leaves that the new flops join among them, and get
+# new guides; every other wire is kept. The make target routes these nets
+# alone in a cropped scratch copy with every kept wire held as regular
+# wiring of type FIXED (flow/eco_crop_route.tcl, through the release round
+# of the Makefile), and splices their wires into this database. Should that
+# round fail, flow/eco_revision_route.tcl routes every signal wire again
+# on the stored guides, as the revision did up to run r23.
 set touched [eco_rewire $nets_before $changed]
-set rewired 0
-set kept 0
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
-  set wire [$net getWire]
-  if {$wire eq "NULL"} continue
-  if {[$net getSigType] eq "CLOCK"} {
-    incr kept
-    continue
-  }
-  odb::dbWire_destroy $wire
-  incr rewired
-}
-puts "ECO revision: $touched nets touched by the change; wires of $rewired more signal nets removed, $kept clock nets kept"
-
-# The router's run time sets the stage's length, so it takes 12 of the 15
-# cores; the count is fixed, since the router's result depends on it.
-set_thread_count 12
+puts "ECO revision: $touched nets touched by the change lose their wires"
 
 global_route -end_incremental \
   -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_revision.rpt
 
-eco_detailed_route $::env(REPORTS_DIR)/6_0_eco_revision_drc.rpt $::env(RESULTS_DIR)/maze_eco_revision.log
-
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
-
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+orfs_write_db $::env(RESULTS_DIR)/6_1_touched_edit.odb
 puts "ECO revision complete"

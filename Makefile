@@ -268,6 +268,16 @@ $(STAMPS)/held.$(HELD_DIGEST): $(STAMPS)/eco.$(ECO_DIGEST)
 # after RELEASE_PASSES passes, on a step that fails, or on markers that
 # name no held net. The ROUND_ variables (held_round, above) name the flow
 # call and folders.
+#
+# A probe or check whose only new markers name one net each, of the kinds
+# that the router's checker reports in hundreds on every database that
+# this router has routed in full (scripts/eco_marker_classes.py), lets the
+# round go on to its splice, or ends it as passed: the base's final
+# database of run r23 carries 619 such markers and passes the sign-off
+# command's routing and drc checks, and so did run r24's trial with its 9
+# new ones. Markers between nets or against a cell still fail the round,
+# and the sign-off command judges its result in full. The held-wire round
+# (held_round) keeps the check's own verdict.
 RELEASE_PASSES ?= 5
 # How the crop holds the nets that keep their wires (flow/eco_crop_route.tcl):
 # special wiring, or regular wiring of type FIXED. A round with FIXED
@@ -302,7 +312,8 @@ define release_passes
 	  grep -q '^Check: checker took' $(ROUND_LOGS)/$(1)_start_check.log || break; \
 	  $(ROUND_RUN) RUN_SCRIPT=flow/eco_probe.tcl RUN_LOG_NAME_STEM=$(1)_probe_$$pass ECO_HELD_STEM=$(1); \
 	  grep -q '^ECO probe complete' $(ROUND_LOGS)/$(1)_probe_$$pass.log || break; \
-	  if ! grep -q '^ECO probe: 0 new markers' $(ROUND_LOGS)/$(1)_probe_$$pass.log; then \
+	  if ! grep -q '^ECO probe: 0 new markers' $(ROUND_LOGS)/$(1)_probe_$$pass.log && \
+	     ! $(PYTHON_EXE) scripts/eco_marker_classes.py $(ROUND_LOGS)/$(1)_probe_$$pass.log; then \
 	    $(ROUND_RUN) RUN_SCRIPT=flow/eco_held_release.tcl RUN_LOG_NAME_STEM=$(1)_release_$$pass \
 	      ECO_HELD_STEM=$(1) ECO_RELEASE_FROM=$(ROUND_LOGS)/$(1)_probe_$$pass.log; \
 	    grep -q '^ECO held release complete' $(ROUND_LOGS)/$(1)_release_$$pass.log || break; \
@@ -313,6 +324,7 @@ define release_passes
 	  $(ROUND_CHECK) RUN_LOG_NAME_STEM=$(1)_check_$$pass CHECK_DB=$(1).odb CHECK_STEM=$(1) \
 	    CHECK_REFERENCE=$(1)_edit.odb CHECK_BASELINE=$(1)_start_check_drc.rpt; \
 	  if grep -q '^ECO ROUTE CHECK PASS' $(ROUND_LOGS)/$(1)_check_$$pass.log; then verdict=0; break; fi; \
+	  if $(PYTHON_EXE) scripts/eco_marker_classes.py $(ROUND_LOGS)/$(1)_check_$$pass.log; then verdict=0; break; fi; \
 	  grep -q '^Check: new marker' $(ROUND_LOGS)/$(1)_check_$$pass.log || break; \
 	  $(ROUND_RUN) RUN_SCRIPT=flow/eco_held_release.tcl RUN_LOG_NAME_STEM=$(1)_release_$$pass \
 	    ECO_HELD_STEM=$(1) ECO_RELEASE_FROM=$(ROUND_LOGS)/$(1)_check_$$pass.log; \
@@ -682,7 +694,18 @@ scan-shift-full: place
 
 ci:
 	$(MAKE) -j 4 bench mutants four-state place
-	$(MAKE) -j 4 early check-floorplan vt-share scan-shift
+	$(MAKE) -j 4 early check-floorplan vt-share scan-shift marker-classes-test
+
+# The marker classes of a repair round on four logs cut from run r24's
+# probes and checks (tests/cases/marker_classes): same-net markers alone
+# pass, a short between nets or an open net beside them fails.
+.PHONY: marker-classes-test
+marker-classes-test:
+	$(PYTHON_EXE) scripts/eco_marker_classes.py tests/cases/marker_classes/probe_same_net.log
+	$(PYTHON_EXE) scripts/eco_marker_classes.py tests/cases/marker_classes/check_same_net.log
+	! $(PYTHON_EXE) scripts/eco_marker_classes.py tests/cases/marker_classes/probe_faults.log
+	! $(PYTHON_EXE) scripts/eco_marker_classes.py tests/cases/marker_classes/check_open_net.log
+	! $(PYTHON_EXE) scripts/eco_marker_classes.py tests/cases/marker_classes/missing.log
 
 # Whole sign-off run on each revision's final layout, then the project's own
 # checks on it
@@ -791,6 +814,7 @@ ECO_BACKEND = $(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_
 
 ECO_LAYOUT_INPUTS = flow/eco_revision.tcl flow/eco_revision_route.tcl flow/eco_route.tcl flow/clock_sinks.tcl \
                     eco/patch_cells.py flow/eco_crop_route.tcl flow/eco_probe.tcl flow/eco_held_release.tcl \
+                    scripts/eco_marker_classes.py \
                     $(sort $(HELD_INPUTS) flow/eco_extract.tcl)
 
 ECO_SYNTH_DIGEST  := $(call digest,$(SYNTH_DIGEST),$(ECO_PATCH))

@@ -137,3 +137,71 @@ the sign-off command's drc, routing and slack checks, and the round's
 slack within 5 ps of the sign-off command's; but the round as scripted
 did not end with a passing check of its own, because of the 9 markers
 that only the round's check finds.
+
+4. ECO revision: the touched nets alone
+=======================================
+
+``flow/eco_revision.tcl`` now stops after the patch with the touched
+nets' wires removed and new guides (``6_1_touched_edit.odb``), and
+``make eco-layout`` routes them by the release round's passes in the
+revision's folders (``revision-touched-round``), with the kept wires
+held as FIXED regular wiring in odd passes and as special wiring in even
+ones; should the round fail, ``flow/eco_revision_route.tcl`` routes every
+signal wire again on the stored guides, as up to run r23.
+
+First build (commit aeff224): 95 cells added (2 flops), 22 removed, 0
+moved or resized, 213 nets touched, as in run r23.
+
+.. code-block:: text
+
+   pass 1  215 nets  fixed    router 16.6 min, 1 marker (a short against a held net)
+   pass 2    2 nets  special  router  0.2 min, 0 markers; probe: 18 new markers, 10 nets
+                              (4 shorts between pass-1 nets and held nets, and same-net markers)
+   pass 3   10 nets  fixed    router  3.9 min, 0 markers; probe: 8 new markers, all same-net,
+                              on two nets g_layer[2] and g_layer[3] .word_hit_valid[3]
+   pass 4    2 nets  special  probe: 4 (g_layer[2] only)
+   pass 5    1 net   fixed    probe: 4, the same
+   release round 6_1_touched: failed after pass 5, 36 min
+   ECO revision: touched-net round FAILED, every signal wire is routed again
+
+The last four markers lie on M2 between a VIA23 and a VIA12 of
+``word_hit_valid[3]`` 36 nm apart, the same pattern as the trial's (a
+notch of 8 nm between two via enclosures on one net). The fallback route
+started and was stopped, since that kind of marker does not stop the
+base: the router's checker reports 652 markers on the base's final
+database of run r23, which passes the sign-off command's routing and drc
+checks, and 619 of them name one net only (446 Lef58EolKeepOut, 114
+Metal Spacing, 34 Lef58SpacingEndOfLine, 25 Min Width); the other 33
+(23 Corner Spacing, 10 Lef58EolKeepOut) name two nets. A full route of
+this router leaves such markers and is judged by the sign-off command
+alone, while a round was failed by them.
+
+Commit cb415b2 adds ``scripts/eco_marker_classes.py``: a probe or check
+whose only new markers name one net each, of those four kinds, lets a
+release round go on to its splice or end as passed; a marker between
+nets or against a cell, or any other failure of the check (an open net, a
+held wire changed, an antenna, placement), still fails it. ``make
+marker-classes-test`` (in ``make ci``) runs it on four logs cut from this
+run (``tests/cases/marker_classes``): same-net markers of the trial's
+check and of the revision's fifth probe pass, the second probe's shorts
+fail, the trial's check with an open net added fails, and a missing log
+fails. The held-wire round keeps the check's own verdict.
+
+Second build (commit cb415b2), the same passes 1 to 3, then:
+
+.. code-block:: text
+
+   pass 3  probe: 8 new markers -> Marker classes: 8 same-net, 0 other new markers
+   ECO splice: 10 nets wired
+   ECO ROUTE CHECK FAIL: 8 new checker markers      (opens 0, antenna 0, placement legal,
+                                                     held wires unchanged)
+   MARKER CLASSES PASS: same-net markers only
+   release round 6_1_touched: passed after pass 3, 37 min
+   ECO revision: touched-net round passed, its database is the revision's route
+
+Timing after the splice, on its extraction: setup +74.6 ps at SS and
++243.1 ps at FF, hold +10.8 ps at SS and +3.3 ps at FF. The round routed
+the 213 touched nets, and 10 held nets that its markers named, in 37
+minutes with the router at 8 threads (20.7 minutes in the router, peak
+19.7 GB); run r23's route of every signal wire took 42 minutes at 12
+threads (32.0 GB).

@@ -162,8 +162,8 @@ captures, resets or loses its clock while ``scan_en`` is high.
 8. Figures of the last run
 ==========================
 
-The figures below are those of the final databases of run r23 (both
-revisions, release 1.1), read from the clock report (``make clocks``)
+The figures below are those of the final databases of run r23 (base)
+and run r24 (ECO revision), release 1.2, read from the clock report (``make clocks``)
 and the hand-off views (``make view-figures``, which reads the first entry
 of each Liberty table: the smallest load or input slew). The SRAM macros
 have a typical timing view only, which the constraints derate by 10% at
@@ -188,17 +188,20 @@ to 794 ps there (464 to 504 ps at fast), still inside the block's output
 budget of section 6 (794 ps less 430 ps of insertion). A chip built
 against release 1.0's views must be timed again with these.
 
-The ECO revision's views differ from these by at most 3 ps, as the next
-table shows. Its clock tree is the base's, with two flops added on
+The ECO revision's views give the base's figures to 0.1 ps (run r24),
+as the next table shows: its stage routes only the nets that the change
+touches, so the output and input paths keep the base's cells and wires
+(in release 1.1 the revision's route of every signal wire moved them by
+up to 3 ps). Its clock tree is the base's, with two flops added on
 existing leaves, and the sign-off run gives the same insertion delay
 (430 ps at the slow corner) and a skew of 164 ps.
 
 ============================================ ========== ========== ==========
 Figure, ECO revision                         Slow       Typical    Fast
 ============================================ ========== ========== ==========
-clock-to-output, ``trk_out_tvalid``          797 ps     612 ps     506 ps
-hold requirement, ``trk_in_tvalid``          336 ps     253 ps     206 ps
-setup requirement, ``trk_in_tvalid``         -96 ps     -86 ps     -81 ps
+clock-to-output, ``trk_out_tvalid``          794 ps     610 ps     504 ps
+hold requirement, ``trk_in_tvalid``          337 ps     254 ps     206 ps
+setup requirement, ``trk_in_tvalid``         -98 ps     -88 ps     -82 ps
 ============================================ ========== ========== ==========
 
 Supply, from the sign-off runs of both revisions: a static drop of 0.65%
@@ -213,8 +216,8 @@ the views are referred to the ``clk`` pin. A negative setup requirement
 means that the data may arrive after the edge at the pin.
 
 The block's own hold margin at the fast corner is +4.6 ps in the base
-and +3.7 ps in the ECO revision (sign-off, run r23; +2.1 and +1.1 ps in
-release 1.0). Flat timing of a chip with the block's netlist and
+(sign-off, run r23) and +3.3 ps in the ECO revision (sign-off, run r24;
++3.7 ps in release 1.1, +2.1 and +1.1 ps in release 1.0). Flat timing of a chip with the block's netlist and
 SPEF can read hold inside a block a few picoseconds worse than the block
 alone, so the chip's flat hold analysis must include the block's
 internal paths and not rely on the timing views alone.

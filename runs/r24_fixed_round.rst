@@ -205,3 +205,62 @@ the 213 touched nets, and 10 held nets that its markers named, in 37
 minutes with the router at 8 threads (20.7 minutes in the router, peak
 19.7 GB); run r23's route of every signal wire took 42 minutes at 12
 threads (32.0 GB).
+
+The held-wire round that follows on the round's extraction found no
+endpoint to repair at 7 ps, routed 5 nets that no repair had changed
+(they have wires in the round's spliced database and lose them in the
+held round's edit session; the step was not found), and its check
+passed. ``make eco-layout`` took 62 minutes in all (66 in run r23).
+
+5. Sign-off of the ECO revision
+===============================
+
+``make signoff-eco SIGNOFF_JOBS=8 SIGNOFF_ARGS=--record`` at ee1adfe
+(the layout of cb415b2; 31 minutes with the own checks):
+
+.. code-block:: text
+
+   SIGNOFF PASS muskrat_tf_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   figures: setup_slack_ns=0.071153 hold_slack_ns=0.003252 cells_added=95 cells_removed=22
+            cells_moved=0 cells_resized=0 nets_rerouted=241 drc_violations=0 router_violations=0
+            clock_skew_ns=0.164059 clock_latency_ns=0.4302 port_skew_ns=0.0451 ir_drop_pct=0.647
+
+============ ========= ========= =========
+Slack (ps)   SS        TT        FF
+============ ========= ========= =========
+setup func   +71.2     +195.9    +246.5
+setup shift  +699.9    +771.1    +810.5
+hold         +10.8     +11.7     +3.3
+============ ========= ========= =========
+
+TNS is 0 in every mode and corner. Against run r23's revision (every
+signal wire routed again): setup +72.7 / +193.5 / +247.0 ps, hold +11.2 /
++11.6 / +3.7 ps. The own checks pass: scan shift through the revision's
+chains (12,223 scan flops, all in chains) on the reduced and the full
+netlist, each failing on its cut copy; SLVT share 22.42% of 70,867
+cells. ``make eco-views eco-check-views`` built the views one session a
+corner and read them back (VIEWS CHECK PASS, each of four damaged copies
+fails); their figures equal the base's to 0.1 ps (clock to
+``trk_out_tvalid`` 793.8 / 609.6 / 504.0 ps).
+
+CI (``.ci/run`` in a clean clone at ee1adfe with an empty home) passed in
+12.8 minutes, beside the sign-off run.
+
+``runs/r24_eco_routed.png`` is the revision's final database, drawn by
+``scripts/layout_picture.py`` (``make picture
+DATABASE=build/muskrat_tf_eco/final.odb OUT=runs/r24_eco_routed.png``).
+
+6. Release bars
+===============
+
+The command's ``--release`` runs, one for each revision, side by side at
+6 jobs each on the files of the commit that records this run (the
+revision's figures just recorded in ``runs/signoff.csv``):
+
+.. code-block:: text
+
+   SIGNOFF PASS muskrat_tf_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults    (26 min)
+   SIGNOFF PASS muskrat_tf: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults (26 min)
+
+The base's run reads run r23's final database, whose stages' content
+digests are unchanged at this commit.

@@ -31,6 +31,7 @@ r20   6caa937 trial sign-off +73.8     0          +2.1      0        13    --
 r21   a3d3289 detailed route +18.1     0          +4.7      0        0     --
 r22   b4370cc GDS, release   +73.8     0          +2.1      0        0     47,814
 r23   0a48005 GDS, release   +71.3     0          +4.6      0        0     47,702
+r24   cb415b2 ECO sign-off   +71.2     0          +3.3      0        0     47,710
 ===== ======= ============== ========= ========== ========= ======== ===== ==========
 
 Runs r01 and r02 are at 16 fit lanes, the others at 8. Runs r06 and r08
@@ -71,7 +72,13 @@ the rebuild, sign-off and release of both revisions on the next machine
 run's, and its area the cell area after routing plus the macros. Run r23
 is the clock-first trial and the rebuild from the tree on with the kit's
 delay cells in every hold repair (runs/r23_delay_cells.rst); its slack,
-DRC count and area are taken as run r22's. Run r20's trials ran at
+DRC count and area are taken as run r22's. Run r24 is the repair round
+with the kept wires held as FIXED regular wiring, as a trial on r23's
+final database and as the ECO revision's route of its touched nets
+(runs/r24_fixed_round.rst); its slack, DRC count and area are the
+revision's sign-off run's (cell area plus macros); the trial's result
+passed the sign-off command's slack, drc and routing checks (+71.3 ps,
++4.4 ps). Run r20's trials ran at
 commits that are not in the history; 6caa937 holds the last version of
 their scripts (see the run record).
 The hold misses of r02 and r04 are the fit macros' 50 ps hold requirement

@@ -24,11 +24,11 @@ muskrat_tf_eco,core_area_um2,83619.3
 muskrat_tf_eco,die_area_um2,84873.2
 muskrat_tf_eco,excepted_endpoints,332
 muskrat_tf_eco,exceptions,18
-muskrat_tf_eco,hold_slack_ns,0.003653
+muskrat_tf_eco,hold_slack_ns,0.003252
 muskrat_tf_eco,max_delays_ns,1
 muskrat_tf_eco,period_ns,1.0395
-muskrat_tf_eco,power_mw,90.4662
-muskrat_tf_eco,setup_slack_ns,0.07267
+muskrat_tf_eco,power_mw,90.4646
+muskrat_tf_eco,setup_slack_ns,0.071153
 muskrat_tf_eco,synth_cells,65821
 muskrat_tf_eco,timed_endpoints,50906
-muskrat_tf_eco,wire_length_um,427314
+muskrat_tf_eco,wire_length_um,427445

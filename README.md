@@ -18,10 +18,53 @@ unit.
 
 ## Status
 
-**Released as 1.1 (tag `v1.1`).** Both revisions pass the sign-off
-command (`SIGNOFF PASS`) and its release bars on the databases of run
-r23, built at commit 0a48005; the tag is on the commit that records them. Release 1.0 (tag `v1.0`, run r22) stands
-as it was.
+**Released as 1.2 (tag `v1.2`).** Both revisions pass the sign-off
+command (`SIGNOFF PASS`) and its release bars: the base on its database
+of run r23 (stages of commit 0a48005, whose inputs are unchanged since,
+so `make` at this commit reuses them), the ECO revision on its database
+of run r24 (commit cb415b2), which routes the revision's touched nets
+alone. The tag is on the commit that records them. Releases 1.0 (tag
+`v1.0`, run r22) and 1.1 (tag `v1.1`, run r23) stand as they were.
+
+Run r24 (runs/r24_fixed_round.rst) holds the wires that a repair round
+on the routed database keeps as regular wiring of type FIXED in the
+round's cropped copy, which this router reads with their patches and
+never rips up (`ECO_CROP_HELD=fixed` in `flow/eco_crop_route.tcl`):
+- The ECO revision's stage (`make eco-layout`) now routes its 213
+  touched nets by that round, and 10 kept nets that the round's markers
+  named: three passes in 37 minutes with the router at 8 threads (20.7
+  minutes in the router, 19.7 GB), against 42 minutes at 12 threads and
+  32.0 GB for run r23's route of every signal wire. The sign-off command
+  counts 241 nets routed again against the base. Its hand-off views give
+  the base's figures to 0.1 ps, since the output paths keep the base's
+  wires.
+- A trial on the base's final database (`make eco-repair-trial-fixed`):
+  314 cells at 10 ps, and their 646 nets routed without a router marker
+  in 21.6 minutes at 8 threads; the result passes the sign-off command's
+  drc, routing and slack checks. The base's own ECO stage still routes
+  every signal wire (see the open items).
+- A round's probe and check no longer stop on markers that name one net
+  only, of the four kinds that the router's checker reports by the
+  hundred on every database that this router routed in full
+  (`scripts/eco_marker_classes.py`, `make marker-classes-test`): the
+  base's final database carries 619 of them and passes the sign-off
+  command. Markers between nets or against cells still fail a round.
+
+Sign-off in run r24 (ECO revision; the base's figures are run r23's,
+below):
+- `SIGNOFF PASS muskrat_tf_eco: 29 passed; not applicable: antenna,
+  rebuilt, levels, faults, record` (`make signoff-eco SIGNOFF_JOBS=8
+  SIGNOFF_ARGS=--record` at ee1adfe, 31 minutes with the own checks),
+  and `SIGNOFF PASS muskrat_tf_eco: 30 passed; not applicable: antenna,
+  rebuilt, levels, faults` in its `--release` run (26 minutes at 6 jobs). The own
+  checks (scan shift through the revision's chains and on the full
+  netlist, SLVT share 22.42%) and the hand-off views (`make eco-views eco-check-views`) pass.
+- Base: `SIGNOFF PASS muskrat_tf: 29 passed; not applicable: frozen,
+  antenna, rebuilt, levels, faults` in a `--release` run on run r23's
+  database with this commit's files (26 minutes at 6 jobs, beside the
+  revision's).
+- CI (`.ci/run` in a clean clone at ee1adfe, empty home) passed in 12.8
+  minutes, beside the revision's sign-off run.
 
 Run r23 (runs/r23_delay_cells.rst) changed the flow in three places and
 rebuilt both revisions from the clock tree on (synthesis, floorplan and
@@ -65,10 +108,9 @@ them is further from the routed block's than the global-route estimate
 is, and the flow was not built (`make clock-route-trial`, kept as a
 trial).
 
-Open beyond the release: the revision's stage routes every signal wire
-again rather than the touched nets alone, and the incremental repair
-round of a few hundred buffers in 30 minutes is not met (see the open
-items below).
+Open beyond the release: the base's ECO stage still routes every signal
+wire again; the incremental round that would replace it works as a
+trial only (see the open items below).
 
 Runs r18 to r20 (runs/r18_held_round.rst to runs/r20_release_round.rst)
 tried held-wire routes of only the touched nets, in the revision's stage
@@ -110,7 +152,7 @@ revision's release run and views (run r23).
 | Die area | at most 84,874 um2 | 84,873 um2 (291.33 um square) | 0a48005, r23 | closed |
 | Logic cells | plan 52,000, size bar 78,000 | 61,623 at 8 lanes | 0a48005, r23 | closed (size check) |
 | Starting utilization | 56% | 55.66% placed | d41565a, r13 | closed |
-| SLVT share | at most 35% of cells | 22.42% of 70,794 cells (base) after routing (own check; fails at a 10% limit); 22.42% of 70,867 cells (ECO revision) | 0a48005, r23 | closed |
+| SLVT share | at most 35% of cells | 22.42% of 70,794 cells (base) after routing (own check; fails at a 10% limit); 22.42% of 70,867 cells (ECO revision, r24) | 0a48005, r23; cb415b2, r24 | closed |
 | Utilization, cell area | 56% starting | 57.42% after routing, cell area 11,023 um2, wire 425,152 um | 0a48005, r23 | measured |
 | Floorplan, scan and port-buffer targets | pin sides, macro row, chains within 10%, a buffer at every port | pass; chains 758 to 759 and 91; fails on each of 7 damaged copies | 0a48005, r23 (sign-off target) | closed |
 | Port-register clock offset | within 52.0 ps of the mean | 45.1 ps SS, 18.5 ps FF after routing (own report, `make clocks`); sign-off clocks pass | 0a48005, r23 | closed |
@@ -122,16 +164,16 @@ revision's release run and views (run r23).
 | DRC, routing | clean | 0 markers on the kit deck (58,196 markers in the rules that stock blocks break, not judged); routing pass (router's checker afresh, opens, shorts) | 0a48005, r23 | closed |
 | LVS | clean | pass (metal and vias traced to the cells' pins; the kit has no LVS deck) | 0a48005, r23 | closed |
 | IR drop, power | 3% per rail; workload power | 0.65% (4.53 mV) static; 90.5 mW on the workload, of which 74.0 mW SRAMs | 0a48005, r23 | closed (estimates) |
-| Scan shift, four-state reset run | pass | all 17 chains shift on the full final netlist and on the reduced one, base (12,221 scan flops) and ECO revision (12,223, its two new flops in chains); four-state pass (base); each fails on its damaged copy | 0a48005, r23 | closed |
-| Detailed routing | clean, in reasonable time | 0 violations; first route 31.4 min at 14 threads, 31.5 GB peak (14,951 violations after the first iteration); the ECO round's route of every signal wire 37.5 min at 14 threads, 33.2 GB peak; the revision's route: see the ECO revision row | 0a48005, r23 | closed |
-| Repair on the routed database | a few hundred buffers routed in 30 min | held-wire round at 7 ps: 3 cells, 12 nets routed in 0.6 min at 8 threads with 70,849 nets held, check pass (r23, the base's `make held`; r22: 8 buffers, 19 nets, 1.2 min); the same round after the ECO revision's route: 2 nets routed in 0.4 min, check pass (r23). Incremental round (`make eco-repair-trial`, r23): stopped in its repair at the 0.5% buffer limit (409 buffers for 3,243 endpoints under 15 ps, RSZ-0060), no route. Release round (r20, trial only): 462 buffers at 10 ps, 926 nets routed in one cropped pass of 18.3 min at 8 threads, then passes of 1.6 to 7.8 min on the nets that markers name; no trial ended clean (new Corner Spacing markers after each pass: 35, 28, 12 in the first trial; 34, 29 in the third, stopped after 72 min); the sign-off drc check on one result found 13 corner-to-corner faults (M2.S.6, M3.S.6), its slack check agreed with the round's within 3.5 ps | 0a48005, r23; lost commits 3793561 to f165a9c (scripts as in 6caa937), r20 | open |
-| Whole sign-off run, base | SIGNOFF PASS | SIGNOFF PASS muskrat_tf: 28 passed; 6 not applicable (`--record`, 40 min with the own checks at 8 jobs beside the revision's layout); release bars: SIGNOFF PASS muskrat_tf: 29 passed; 5 not applicable (27 min at 6 jobs); own checks pass | 0a48005, r23 | closed |
-| ECO revision | SIGNOFF PASS | SIGNOFF PASS muskrat_tf_eco: 29 passed; 5 not applicable (`--record`, 24 min at 8 jobs). Setup +72.7 / +193.5 / +247.0 ps, hold +11.2 / +11.6 / +3.7 ps at SS / TT / FF, both modes, TNS 0; 95 cells added (2 flops), 22 removed, 0 moved or resized; every signal wire routed again in 42 min at 12 threads (32.0 GB), then a held-wire round (4 endpoints under 7 ps, no cell changed, check pass); own checks pass; release bars: SIGNOFF PASS muskrat_tf_eco: 30 passed; 4 not applicable (30 min at 6 jobs) | 0a48005, r23 | closed |
-| Hand-off views, ECO revision | built and read back | built from the revision's final database, one session a corner: VIEWS CHECK PASS (666 ports, 291.330 um square, three corners), each of 4 damaged copies fails; clock to `trk_out_tvalid` 796.7 / 612.1 / 506.4 ps | 0a48005, r23 | closed |
+| Scan shift, four-state reset run | pass | all 17 chains shift on the full final netlist and on the reduced one, base (12,221 scan flops) and ECO revision (12,223, its two new flops in chains); four-state pass (base); each fails on its damaged copy | 0a48005, r23; revision cb415b2, r24 | closed |
+| Detailed routing | clean, in reasonable time | 0 violations; first route 31.4 min at 14 threads, 31.5 GB peak (14,951 violations after the first iteration); the ECO round's route of every signal wire 37.5 min at 14 threads, 33.2 GB peak; the revision's touched-net round: see the ECO revision row | 0a48005, r23 | closed |
+| Repair on the routed database | a few hundred buffers routed in 30 min | trial on the base's final database (`make eco-repair-trial-fixed`, 10 ps, 1%): 314 cells, 646 nets routed in 21.6 min at 8 threads with 0 router markers and no kept net changed (peak 23.5 GB); the result passes the sign-off command's drc, routing and slack checks, whose slack lies within 4.2 ps of the round's (+71.3 / +4.4 ps at SS setup / FF hold); the round's own check found 9 same-net markers, which stopped it as then scripted (passed by the marker classes of cb415b2; not run again). The same round routes the ECO revision's touched nets (see that row). The base's ECO stage still routes every signal wire (846 buffers at 9 ps, 43 min in r23); held-wire rounds: 3 cells, 12 nets in 0.6 min (r23) | aeff224, cb415b2, r24; 0a48005, r23 | open (base's ECO stage not switched) |
+| Whole sign-off run, base | SIGNOFF PASS | SIGNOFF PASS muskrat_tf: 28 passed; 6 not applicable (`--record`, 40 min with the own checks at 8 jobs beside the revision's layout); release bars: SIGNOFF PASS muskrat_tf: 29 passed; 5 not applicable (27 min at 6 jobs in r23; again in r24 on the same database, 26 min); own checks pass | 0a48005, r23; r24 | closed |
+| ECO revision | SIGNOFF PASS | SIGNOFF PASS muskrat_tf_eco: 29 passed; 5 not applicable (`--record`, 31 min with the own checks at 8 jobs). Setup +71.2 / +195.9 / +246.5 ps (shift +699.9 / +771.1 / +810.5), hold +10.8 / +11.7 / +3.3 ps at SS / TT / FF, both modes, TNS 0; 95 cells added (2 flops), 22 removed, 0 moved or resized; the 213 touched nets and 10 kept nets that markers named routed by the touched-net round in 37 min (three passes, 20.7 min in the router at 8 threads, 19.7 GB), 241 nets routed again by the sign-off command's count; then a held-wire round (no cell changed, 5 nets routed, check pass); own checks pass; release bars: SIGNOFF PASS muskrat_tf_eco: 30 passed; 4 not applicable (26 min at 6 jobs) | cb415b2, r24 | closed |
+| Hand-off views, ECO revision | built and read back | built from the revision's final database, one session a corner: VIEWS CHECK PASS (666 ports, 291.330 um square, three corners), each of 4 damaged copies fails; clock to `trk_out_tvalid` 793.8 / 609.6 / 504.0 ps, the base's (its output paths keep the base's wires) | cb415b2, r24 | closed |
 | Hand-off views, base | built and read back | GDS, LEF, Liberty and SPEF at three corners (one session a corner), netlist, SDC of both modes, from the final database; VIEWS CHECK PASS (666 ports, 291.330 um square), and each of 4 damaged copies fails; clock to `trk_out_tvalid` 793.8 / 609.6 / 504.0 ps (714.6 / 556.5 / 464.4 in run r22: the delay cells on the output paths) | 0a48005, r23 | closed |
 
 The sign-off command is run on each revision's final database by
-`make signoff`; in runs r22 and r23 its two parts ran as `make signoff-base` and
+`make signoff`; in runs r22 to r24 its two parts ran as `make signoff-base` and
 `make signoff-eco`, each with `SIGNOFF_JOBS=8 SIGNOFF_ARGS=--record` (the
 command, then the own checks). `make release` then runs the release bars
 on each revision.
@@ -148,9 +190,10 @@ Lock, design, bench, coverage and mutants pass on it, and its workload run
 reproduces the base's recorded trace. Its layout stage (`make eco-layout`)
 maps the patch from the two synthesis netlists (`eco/patch_cells.py`) and
 adds the cells to the base's final database with every base cell locked
-(`flow/eco_revision.tcl`), then routes every signal wire again on the kept
-guides with the clock nets' wires kept, and ends with a held-wire round
-on its extraction (run r23). On r18's final database (run r19)
+(`flow/eco_revision.tcl`), then routes the touched nets alone in
+cropped passes with every kept wire held (`revision-touched-round`, run
+r24; up to run r23 it routed every signal wire again), and ends with a
+held-wire round on its extraction. On r18's final database (run r19)
 it added 95 cells (2 flops, each on a clock leaf of its own branch and in
 the nearest scan chain), removed 22 whose outputs were no longer read,
 and moved or resized none, and its route took 111 minutes to no
@@ -158,14 +201,23 @@ violation (91 minutes on r15's database in run r16).
 
 ## Open items and known weaknesses
 
-- The ECO revision's layout stage routes every signal wire of the block
-  again (42 minutes at 12 threads in run r23, 32.0 GB), not the touched nets only, which the revision's
-  plan asks for; a held-wire round on its own extraction follows (run
-  r23). In run r20 one build of the stage routed only its 213 touched
-  nets with the release round (lost commit 3793561): four passes in 62
-  minutes, and the round's check still found 32 new markers, almost all
-  Corner Spacing between new and held wires, so the stage failed and was
-  put back to r19's (lost commit 9587dfe).
+- The ECO revision's touched-net round (run r24) routes the 213 touched
+  nets, and 10 kept nets that its markers named, not the touched nets
+  alone; its check now lets through markers that name one net only, of
+  the four kinds that the router's checker reports by the hundred on
+  every database that this router routed in full
+  (`scripts/eco_marker_classes.py`): the base's final database carries
+  619 of them and passes the sign-off command. The round relies on the
+  sign-off command's routing and drc checks for that kind, and its 8 such
+  markers were judged there (see the ECO revision row). Should the round
+  fail, the stage routes every signal wire again
+  (`flow/eco_revision_route.tcl`); that fallback was started once in run
+  r24 and stopped, so it has not run to its end at this commit.
+- After the revision's touched-net round, its held-wire round routes 5
+  nets that no repair changed (run r24; 2 in run r23). They have wires
+  in the round's spliced database and lose them in the held round's edit
+  session, which adds no cell; the step that removes them (most likely
+  the incremental global route's end) was not found.
 - The stock final report gives a static IR drop of 3.06% on VDD and
   3.19% on VSS at the slow corner on the revision (run r19), over the 3%
   budget. It feeds the grid with the stock settings and is not the
@@ -197,40 +249,27 @@ violation (91 minutes on r15's database in run r16).
   which covers the spread of a route of every signal wire (an 8 ps
   margin left misses in run r15), where the budget assumed an
   incremental repair of about 250.
-- The incremental repair round (a few hundred buffers routed clean in
-  under 30 minutes at 8 threads) is not met. On this OpenROAD a route of
+- The base's ECO stage (`make eco`) still routes every signal wire again
+  (43 minutes in run r23). The incremental round that the closure plan
+  asks for works as a trial (`make eco-repair-trial-fixed`, run r24): on
+  the final database, 314 cells at 10 ps and their 646 nets routed by
+  the router without a marker in 21.6 minutes at 8 threads, with every
+  kept net that reaches the cropped region held as regular wiring of
+  type FIXED, and the result passed the sign-off command's drc, routing
+  and slack checks, its slack within 4.2 ps of the round's own. The
+  round's check then found 9 same-net markers, which stopped it as it
+  was scripted at the time; under the marker classes of commit cb415b2
+  that check's log passes (`tests/cases/marker_classes`), but the trial
+  was not run again. The repair at 10 ps raised the worst FF hold on
+  estimates only (+10.0 ps estimated, +4.4 ps extracted after the route).
+  The ECO stage was not switched to the round, since that would rebuild
+  both revisions from the ECO stage on. Earlier ways of holding the
+  kept wires (all of them kept as they are, runs r14 and r17; special
+  wiring, runs r18 to r20) failed as runs r14 to r20 record: a route of
   a routed block sweeps the whole die in each of the router's first
-  three iterations (43 to 49 minutes an iteration in runs r14 and r17).
-  The held-wire round (`make held`) routes the changed nets in a scratch
-  session with every other wire held as fixed special wiring: 8 buffers
-  in 3.4 minutes (run r18, check pass). The release round of run r20
-  (`make eco-repair-trial-release`) crops that session to the nets'
-  region and frees the held nets that markers name: 462 buffers' 926 nets
-  route in 18 minutes, but the router leaves corner-to-corner spacing
-  faults (the kit deck's M2.S.6 and M3.S.6, 20 nm) against held wires
-  and its own patches, reports none of them, and rebuilds the same shapes
-  for the same nets in every pass (`u_duplicate_filter/net4027` in each
-  check, a one-net fault of `u_chi_square/_0241_` in each probe), so no
-  trial ended clean. A reading of the router's public source (OpenROAD
-  `src/drt`, `FlexDR_maze.cpp` and `FlexGC_main.cpp`; the installed
-  build's own source was not read) gives a likely cause: the maze cost
-  around special-net shapes (`initMazeCost_fixedObj`) adds spacing and
-  end-of-line cost but no corner-to-corner cost, which is added only
-  around block pins, so the path search does not steer the new wires off
-  the held wires' corners, and the checker's corner markers are answered
-  by patches on the new net. The router also reads no regular wiring or
-  patches left on a special net, and may extend held boxes of shape type
-  NONE by half a width, so its picture of the held wires can differ from
-  the layout. Held nets kept as regular wiring of type FIXED (checked,
-  never ripped up) looked like the next fix from that reading, but the
-  sign-off command's notes on closing (ECO entries) report that this
-  router also moves neighbours' and clock trunks' wires whatever their
-  wire type or dont_touch setting, so it was not tried on this block. On
-  the platform's example design, wires made FIXED through a DEF were kept
-  by a later route (run r22 record, section 2). It was not tried in run
-  r23 either: the router's public source (`src/drt/src/io/io.cpp`) reads
-  FIXED and ROUTED regular wiring alike as initial routing, so a FIXED
-  wire is as open to rip-up as any other where it breaks a rule.
+  three iterations (43 to 49 minutes an iteration), and special wiring
+  left Corner Spacing faults against held wires (the sign-off drc check
+  found 13, M2.S.6 and M3.S.6, in run r20).
 - Detailed routing takes about two hours at 8 threads and 30 GB, most of
   it on M2 violations at the cells' pins. Lowering the global-route
   capacity of M2 and M3 moved the first iteration from 16,097 to 15,253
@@ -243,7 +282,9 @@ violation (91 minutes on r15's database in run r16).
   account for most of them, and neither was changed.
 - The ECO scripts repeat code (the `duplicates` tool lists these pairs):
   the rewiring loop of `flow/eco.tcl` stands again in
-  `flow/eco_revision.tcl`; the wire-shape walk of `flow/eco_held_route.tcl`
+  `flow/eco_revision_route.tcl` (run r24 moved it there from
+  `flow/eco_revision.tcl`; `flow/eco.tcl` was left as it is, since an
+  edit would rebuild the base from its ECO stage on); the wire-shape walk of `flow/eco_held_route.tcl`
   in `scripts/eco_route_check.tcl`, and the patch walk twice within that
   check; the special-wiring conversion of `flow/eco_held_route.tcl` in the
   release round's `flow/eco_crop_route.tcl`, and that script's region
@@ -309,6 +350,8 @@ and the installed `signoff` command, which is the project's sign-off.
 | `make eco-repair-trial-held`, `make eco-repair-trial-held-free` | held-wire hold repair round on the final database (`HELD_TRIAL_MARGIN`, default 8 ps; `HELD_TRIAL_PERCENT`, default 1%), the second also freeing the wires on M1 and M2 over the new cells; no later stage reads the result |
 | `make eco-repair-trial-release` | the release round on the final database (`HELD_TRIAL_MARGIN`, `HELD_TRIAL_PERCENT`, `RELEASE_PASSES`, default 5): the repair, then passes that route the round's nets in a cropped copy with every other wire held (`flow/eco_crop_route.tcl`), probe the new wires with the router's checker (`flow/eco_probe.tcl`) and free the held nets that markers name (`flow/eco_held_release.tcl`), until the round's check passes; no later stage reads the result |
 | `make eco-repair-trial-release-signoff` | the release round's result through the final report and GDS steps, then the sign-off command's drc and slack checks on it |
+| `make eco-repair-trial-fixed`, `make eco-repair-trial-fixed-signoff` | the release round with the kept wires held as regular wiring of type FIXED in its odd passes (`RELEASE_HELD=fixed`), and its result through the final report, GDS and the sign-off command's drc and slack checks; no later stage reads the result |
+| `make marker-classes-test` | the round's marker classes (`scripts/eco_marker_classes.py`) on four logs of run r24 and a missing one: two pass, three fail (in `make ci`) |
 | `make eco-repair-trial-route`, `make eco-repair-trial`, `make eco-repair-trial-route-held` | older trials of the round on the detailed route's or the final database; no later stage reads the result |
 | `make hold-classes` | clock skew by branch and hold buffers by class on the tree's database, and the same check failing on a damaged copy |
 | `make hold-estimates` | hold slack of every endpoint near zero on the routed database, extracted and on placement and global-route estimates, split into launch clock, data and required time (`HOLD_ESTIMATES_DB`, `HOLD_ESTIMATES_SPEF`, `HOLD_ESTIMATES_LIMIT`), and with `HOLD_ESTIMATES_CLOCK_SPEF` on global-route estimates with a clock-only extraction read in; fails on a missing extraction |
@@ -317,7 +360,7 @@ and the installed `signoff` command, which is the project's sign-off.
 | `make release` | the release bars of both revisions, each in a run and folder of its own, after `make signoff` has recorded their figures |
 | `make eco-rtl` | ECO revision's RTL: the patch in `eco/` applied to a copy of `rtl/` in `build/eco/rtl`, stopping on any hunk that does not apply |
 | `make eco-bench`, `make eco-mutants` | lock, design and testbench checks, then mutants and coverage, of the ECO revision's RTL |
-| `make eco-synth`, `make eco-layout` | ECO revision's synthesis netlist, then its final database, GDS, netlist and DEF in `build/muskrat_tf_eco` from the base's final database, with a held-wire round after its route (`revision-held-round`; `6_1_held.result` in its results says whether the round's database was taken) |
+| `make eco-synth`, `make eco-layout` | ECO revision's synthesis netlist, then its final database, GDS, netlist and DEF in `build/muskrat_tf_eco` from the base's final database: the touched nets routed alone (`revision-touched-round`; `6_1_touched.result` says whether the round passed or every signal wire was routed again), then a held-wire round (`revision-held-round`; `6_1_held.result` says whether its database was taken) |
 | `make eco-scan-shift` | a shift through every scan chain of the ECO revision, with its failing copy |
 | `make views` | hand-off views of both revisions (`base-views`, `eco-views`): GDS, LEF abstract, Liberty and SPEF for each corner, netlist, SDC for each mode |
 | `make check-views` | the views of both revisions read back against their final databases (`base-check-views`, `eco-check-views`), and the same check failing on damaged copies |

@@ -264,3 +264,26 @@ revision's figures just recorded in ``runs/signoff.csv``):
 
 The base's run reads run r23's final database, whose stages' content
 digests are unchanged at this commit.
+
+7. The trial again, as now scripted
+===================================
+
+``make eco-repair-trial-fixed HELD_TRIAL_MARGIN=10 HELD_TRIAL_PERCENT=1``
+at 87602c2, on the same final database, alone on the machine:
+
+.. code-block:: text
+
+   ECO held: 314 cells added, 0 moved or resized by the repair     (edit 0.6 min)
+   ECO crop: detailed_route took 20.5 minutes                      (pass 1, 646 nets, 8 threads)
+   ECO crop: 0 router markers
+   ECO crop: 0 of 29191 fixed nets changed by the router
+   ECO probe: 9 new markers  ->  MARKER CLASSES PASS: same-net markers only   (4.7 min)
+   ECO ROUTE CHECK FAIL: 9 new checker markers  ->  MARKER CLASSES PASS       (checker 250 s)
+   release round 5_5_fixed: passed after pass 1, 34 min
+
+The router repeated the first trial's route (the same 9 markers, the same
+timing after the splice: +74.7 / +12.3 ps at SS, +243.1 / +4.4 ps at FF).
+The round now ends passed after one pass: 20.5 minutes in the router at 8
+threads and 34 minutes for the whole round (repair, route, probe, splice
+with fill and extraction, check of the whole database). Its result is
+the one whose sign-off drc, routing and slack checks passed in section 3.

@@ -40,8 +40,9 @@ never rips up (`ECO_CROP_HELD=fixed` in `flow/eco_crop_route.tcl`):
   wires.
 - A trial on the base's final database (`make eco-repair-trial-fixed`):
   314 cells at 10 ps, and their 646 nets routed without a router marker
-  in 21.6 minutes at 8 threads; the result passes the sign-off command's
-  drc, routing and slack checks. The base's own ECO stage still routes
+  in 20.5 to 21.6 minutes at 8 threads; the result passes the sign-off
+  command's drc, routing and slack checks, and the round as now scripted
+  passes after one pass in 34 minutes. The base's own ECO stage still routes
   every signal wire (see the open items).
 - A round's probe and check no longer stop on markers that name one net
   only, of the four kinds that the router's checker reports by the
@@ -166,7 +167,7 @@ revision's release run and views (run r23).
 | IR drop, power | 3% per rail; workload power | 0.65% (4.53 mV) static; 90.5 mW on the workload, of which 74.0 mW SRAMs | 0a48005, r23 | closed (estimates) |
 | Scan shift, four-state reset run | pass | all 17 chains shift on the full final netlist and on the reduced one, base (12,221 scan flops) and ECO revision (12,223, its two new flops in chains); four-state pass (base); each fails on its damaged copy | 0a48005, r23; revision cb415b2, r24 | closed |
 | Detailed routing | clean, in reasonable time | 0 violations; first route 31.4 min at 14 threads, 31.5 GB peak (14,951 violations after the first iteration); the ECO round's route of every signal wire 37.5 min at 14 threads, 33.2 GB peak; the revision's touched-net round: see the ECO revision row | 0a48005, r23 | closed |
-| Repair on the routed database | a few hundred buffers routed in 30 min | trial on the base's final database (`make eco-repair-trial-fixed`, 10 ps, 1%): 314 cells, 646 nets routed in 21.6 min at 8 threads with 0 router markers and no kept net changed (peak 23.5 GB); the result passes the sign-off command's drc, routing and slack checks, whose slack lies within 4.2 ps of the round's (+71.3 / +4.4 ps at SS setup / FF hold); the round's own check found 9 same-net markers, which stopped it as then scripted (passed by the marker classes of cb415b2; not run again). The same round routes the ECO revision's touched nets (see that row). The base's ECO stage still routes every signal wire (846 buffers at 9 ps, 43 min in r23); held-wire rounds: 3 cells, 12 nets in 0.6 min (r23) | aeff224, cb415b2, r24; 0a48005, r23 | open (base's ECO stage not switched) |
+| Repair on the routed database | a few hundred buffers routed in 30 min | trial on the base's final database (`make eco-repair-trial-fixed`, 10 ps, 1%): 314 cells, 646 nets routed in 21.6 min at 8 threads with 0 router markers and no kept net changed (peak 23.5 GB); the result passes the sign-off command's drc, routing and slack checks, whose slack lies within 4.2 ps of the round's (+71.3 / +4.4 ps at SS setup / FF hold); the round's own check found 9 same-net markers, which stopped it as then scripted; run again at 87602c2 with the marker classes of cb415b2, the same route passed after one pass: 20.5 min in the router, 34 min for the whole round (repair, route, probe, splice, check). The same round routes the ECO revision's touched nets (see that row). The base's ECO stage still routes every signal wire (846 buffers at 9 ps, 43 min in r23); held-wire rounds: 3 cells, 12 nets in 0.6 min (r23) | aeff224, cb415b2, r24; 0a48005, r23 | open (base's ECO stage not switched) |
 | Whole sign-off run, base | SIGNOFF PASS | SIGNOFF PASS muskrat_tf: 28 passed; 6 not applicable (`--record`, 40 min with the own checks at 8 jobs beside the revision's layout); release bars: SIGNOFF PASS muskrat_tf: 29 passed; 5 not applicable (27 min at 6 jobs in r23; again in r24 on the same database, 26 min); own checks pass | 0a48005, r23; r24 | closed |
 | ECO revision | SIGNOFF PASS | SIGNOFF PASS muskrat_tf_eco: 29 passed; 5 not applicable (`--record`, 31 min with the own checks at 8 jobs). Setup +71.2 / +195.9 / +246.5 ps (shift +699.9 / +771.1 / +810.5), hold +10.8 / +11.7 / +3.3 ps at SS / TT / FF, both modes, TNS 0; 95 cells added (2 flops), 22 removed, 0 moved or resized; the 213 touched nets and 10 kept nets that markers named routed by the touched-net round in 37 min (three passes, 20.7 min in the router at 8 threads, 19.7 GB), 241 nets routed again by the sign-off command's count; then a held-wire round (no cell changed, 5 nets routed, check pass); own checks pass; release bars: SIGNOFF PASS muskrat_tf_eco: 30 passed; 4 not applicable (26 min at 6 jobs) | cb415b2, r24 | closed |
 | Hand-off views, ECO revision | built and read back | built from the revision's final database, one session a corner: VIEWS CHECK PASS (666 ports, 291.330 um square, three corners), each of 4 damaged copies fails; clock to `trk_out_tvalid` 793.8 / 609.6 / 504.0 ps, the base's (its output paths keep the base's wires) | cb415b2, r24 | closed |
@@ -258,9 +259,9 @@ violation (91 minutes on r15's database in run r16).
   type FIXED, and the result passed the sign-off command's drc, routing
   and slack checks, its slack within 4.2 ps of the round's own. The
   round's check then found 9 same-net markers, which stopped it as it
-  was scripted at the time; under the marker classes of commit cb415b2
-  that check's log passes (`tests/cases/marker_classes`), but the trial
-  was not run again. The repair at 10 ps raised the worst FF hold on
+  was scripted at the time; run again with the marker classes of commit
+  cb415b2, the same route passed after one pass, 34 minutes for the
+  whole round (20.5 in the router). The repair at 10 ps raised the worst FF hold on
   estimates only (+10.0 ps estimated, +4.4 ps extracted after the route).
   The ECO stage was not switched to the round, since that would rebuild
   both revisions from the ECO stage on. Earlier ways of holding the

@@ -253,12 +253,22 @@ the other half is searched. A beat is dropped and counts one loader error
 when its ``hit_tkeep`` is not legal, when its slot already holds 16 hits,
 when its slot already received hits in this event and another slot of the
 same layer has since been started, or when the slot's previous beat was
-partial. The halves swap when the searched event's last track has left the
-search and the loaded event is complete. The hit stream stalls while the
-loader waits for a swap, and tracks wait until their event's hits are
-loaded. A track is processed at one per 17 cycles with 16 fit lanes while
-hits arrive at one word a cycle with the layers interleaved beat by beat,
-and at no less than 13 words in 17 cycles when one layer is sent as a block.
+partial. ``hit_tkeep`` is ignored on an empty event beat. A dropped beat
+starts no slot, and a dropped beat that carries ``hit_tlast`` still ends
+its event. The halves swap when the searched event's last track has left
+the search and the loaded event is complete. The hit stream stalls while
+the loader waits for a swap, and tracks wait until their event's hits are
+loaded.
+
+A track is processed at one per 17 cycles with 16 fit lanes (34 with 8)
+while hits arrive at one word a cycle with the layers interleaved beat by
+beat, and at no less than 13 words in 17 cycles on average over an event's
+load when one layer is sent as a block. A single 17-cycle window can hold
+fewer words, because two four-word scans can fall close together (9 to 11
+words were measured with 16-hit slots). The loader spends two cycles at
+each event boundary, so the track rate holds while an event's hit words
+number at most its tracks' cycles less two. An event without tracks takes
+about one track period.
 
 3.3 Resets
 ----------
@@ -297,8 +307,12 @@ Intake runs while ``CTRL.RUN`` is set. When it is cleared, the newest event
 that either stream has begun becomes the stop event. Each stream then keeps
 accepting beats until it has received the end of the stop event, or until
 it is between events and its next beat carries a tag after the stop event
-(``(tag - stop) mod 32`` of 1 to 16). ``STATUS.IDLE`` is set when intake has
-stopped on both streams and no track or hit word is in flight. If neither
+(``(tag - stop) mod 32`` of 1 to 16). A stop event that its source ends by
+truncation ends when a beat of another tag waits at the port, and that beat
+is not taken. ``STATUS.IDLE`` is set when intake has stopped on both
+streams and no track or hit word is in flight. A hit event that is
+completely loaded is not in flight, so ``IDLE`` can be set while it is
+held. It is discarded as behind when the next track event arrives. If neither
 stream has begun an event since reset, intake stops at once. After reset
 ``RUN`` is clear, intake is stopped and ``IDLE`` is set.
 
@@ -308,7 +322,8 @@ stream has begun an event since reset, intake stops at once. After reset
 4.1 Access
 ----------
 
-Every register is 32 bits wide and word aligned. An access completes after
+Every register is 32 bits wide and word aligned, and an address with
+``apb_paddr[1:0]`` not zero is unmapped. An access completes after
 the request has crossed into the core and back, within about 8 ``pclk``
 cycles. Writes to read-only registers are ignored without error. An access
 to an unmapped address, or to ``CONST_DATA_LO`` or ``CONST_DATA_HI`` while
@@ -344,18 +359,23 @@ Offset  Name               Type Reset         Fields
 The counters are 32 bits and wrap. EVENT_COUNT counts output beats with
 ``trk_out_tlast``, and TRACK_COUNT counts output beats without
 ``trk_out_tuser[0]``. DUPLICATE_COUNT counts every track removed, whether
-it was the new track or a buffer entry.
+it was the new track or a buffer entry. LOADER_ERROR_COUNT counts dropped
+hit beats and truncated hit events. Events discarded by the pairing or after
+a core reset are not counted.
 
 4.3 Constant memories
 ---------------------
 
 ``CONST_ADDR.MACRO`` selects fit macros 0 to 7 or extrapolation macros 8 and
-9. Writing ``CONST_DATA_LO`` holds the low 32 bits. Writing
+9. Writing ``CONST_DATA_LO`` holds the low 32 bits, and reading it leaves
+the held value unchanged. Writing
 ``CONST_DATA_HI`` writes the 39-bit word made of both halves to
 ``CONST_ADDR``, then adds one to ``CONST_ADDR.WORD``. Reading
 ``CONST_DATA_LO`` reads the word at ``CONST_ADDR`` and returns its bits 31:0.
-Reading ``CONST_DATA_HI`` then returns bits 38:32 of that word and adds one
-to ``CONST_ADDR.WORD``. ``WORD`` wraps from 2047 to 0.
+Reading ``CONST_DATA_HI`` returns bits 38:32 of that word when it is the
+next ``CONST_DATA_LO`` or ``CONST_DATA_HI`` access after that read, and an
+undefined value at other times. It adds one to ``CONST_ADDR.WORD`` in
+either case. ``WORD`` wraps from 2047 to 0.
 
 Fit macro ``m`` holds the constants of lanes ``2m`` and ``2m+1``. The word
 at ``17 * sector + t`` (taken modulo 2048) holds ``f[2m][t]`` in bits 17:0,
@@ -388,6 +408,10 @@ Several buffer entries match one track        section 2.4, the track becomes the
 Bypassing and buffered results of one event   order free within the event, events in order
 ``SKIP_MARKED`` written during an event       no effect in the base revision, section 6.2
                                               in the ECO revision
+``WINDOWn`` or ``DUP_THRESHOLD`` in traffic   applies from one track on, in track order, so
+                                              an event may be processed partly under each
+                                              value. Written while ``IDLE`` is set, one value
+                                              holds for every event
 Two hits at the same distance                 the lower coordinate wins
 Output backpressure                           results wait, no result is lost
 ============================================= =================================================
@@ -441,4 +465,5 @@ The value is sampled for each event, at the cost of a second flip-flop,
 for two reasons. A change while a layer is being scanned would mix the two
 rules in one choice, which could keep a marked hit chosen from an earlier
 word. Duplicate removal compares the hit IDs of the tracks of one event,
-so those tracks must all have had their hits chosen by one rule.
+so the tracks of each block of 256 must all have had their hits chosen by
+one rule.

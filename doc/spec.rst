@@ -83,7 +83,10 @@ The parameter ``FIT_LANES`` takes 16 or 8. With 8 lanes each lane computes
 both constants of its macro's word in turn, so the fit takes 34 cycles a
 track and every other stage has slack. The value is chosen after the first
 synthesis as the one that brings the cell count nearest 52,000. Either rate
-is sustained while hits arrive at one word a cycle. Backpressure at the
+is sustained while hits arrive at one word a cycle. The loader spends two
+cycles at each event boundary, so the rate holds while an event's hit words
+number at most its tracks' cycles less two, and an event without tracks
+takes about one track period. Backpressure at the
 output stalls the pipeline back to the input ports, and no stage drops a
 result while it waits.
 
@@ -246,7 +249,10 @@ writes through a two-word buffer for each bank, so ``hit_tready`` falls only
 when the buffer of the addressed bank is full. A scan takes at most 4 of a
 bank's 17 cycles a track. The loader therefore keeps one word a cycle with
 the layers interleaved beat by beat, and at least 13 words in 17 cycles with
-one layer sent as a block. An event has at most 512 hit words against 962
+one layer sent as a block. The 13 words are an average over the event's
+load, and a single 17-cycle window can hold fewer (9 to 11 words were
+measured with 16-hit slots, where two four-word scans can fall close
+together). An event has at most 512 hit words against 962
 cycles an event at the 1 MHz trigger rate.
 
 4.2 Scan loop
@@ -526,8 +532,10 @@ The clock enters at the south centre, which lies in the channel of
 clock net before clock tree synthesis, so that the tree builder builds one
 tree of BUFx12 buffers for the registers and clock gates, with the wire RC
 of M5. After the tree each SRAM clock pin is fed by a pair of buffers from
-the tree net whose arrival, plus the pair's delay, comes nearest to 20 ps
-ahead of the registers that launch into the macro. A port register more
+the tree net whose arrival, plus the pair's delay, comes nearest to 50 ps
+ahead of the registers that launch into the macro. A lead of 20 ps left the
+fit SRAM write enables short of their 50 ps hold at the fast corner once
+extracted. A port register more
 than 30 ps from its clock's mean arrival is fed the same way from a net of
 its own branch, because the port registers must lie within 5% of the
 period (52 ps) of the mean. In run r10 the reset synchronizer in the macro

@@ -309,7 +309,10 @@ accepting beats until it has received the end of the stop event, or until
 it is between events and its next beat carries a tag after the stop event
 (``(tag - stop) mod 32`` of 1 to 16). A stop event that its source ends by
 truncation ends when a beat of another tag waits at the port, and that beat
-is not taken. ``STATUS.IDLE`` is set when intake has stopped on both
+is not taken. Once the hit stream has stopped, a track event that has no
+hit event loaded or on its way is discarded, as it would be when the next
+hit event arrives. This covers a stop event whose hit event the source
+skipped or cut. ``STATUS.IDLE`` is set when intake has stopped on both
 streams and no track or hit word is in flight. A hit event that is
 completely loaded is not in flight, so ``IDLE`` can be set while it is
 held. It is discarded as behind when the next track event arrives. If neither

@@ -5,7 +5,7 @@
 diff -ru a/rtl/hit_search.sv b/rtl/hit_search.sv
 --- a/rtl/hit_search.sv
 +++ b/rtl/hit_search.sv
-@@ -207,6 +207,17 @@
+@@ -215,6 +215,17 @@
              searched <= start_request;
      end
  
@@ -23,7 +23,7 @@ diff -ru a/rtl/hit_search.sv b/rtl/hit_search.sv
      // ------------------------------------------------------------------------
      // Loader
      // ------------------------------------------------------------------------
-@@ -345,6 +356,7 @@
+@@ -353,6 +364,7 @@
              .word_first     (word_first),
              .word_final     (word_final),
              .prediction     (prediction),

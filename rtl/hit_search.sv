@@ -34,6 +34,7 @@ module hit_search (
 
     input  logic [47:0]  window,
     input  logic         skip_marked,
+    input  logic         hit_stopped,
 
     output logic         out_valid,
     input  logic         out_ready,
@@ -124,6 +125,7 @@ module hit_search (
     logic [3:0]   searched;
     logic [4:0]   tag_lead;
     logic         pair;
+    logic         stranded;
     logic         take;
     logic         discard_hits;
     logic         swap;
@@ -142,8 +144,14 @@ module hit_search (
     assign pair          = head_valid && !searching && !result_valid
                            && search_valid && !release_pending;
     assign take          = pair && tag_lead == 5'd0;
-    assign discard_track = pair && tag_lead != 5'd0 && !tag_lead[4];
+    assign discard_track = (pair && tag_lead != 5'd0 && !tag_lead[4]) || stranded;
     assign discard_hits  = pair && tag_lead[4];
+
+    // A track whose hit event can no longer arrive is dropped: the hit
+    // stream has stopped with its intake empty, and no hit event is loaded,
+    // complete or still being written.
+    assign stranded = head_valid && !searching && !result_valid && !search_valid
+                      && !release_pending && hit_stopped && !load_complete && load_drained;
 
     // The searched half is handed back once the event's last item has made
     // its last bank read.

@@ -25,6 +25,7 @@ module intake_control (
 
     output logic       trk_run_allow,
     output logic       hit_run_allow,
+    output logic       hit_stream_stopped,
     output logic       intake_stopped
 );
 
@@ -134,6 +135,16 @@ module intake_control (
             intake_stopped <= 1'b1;
         end else begin
             intake_stopped <= (state == STOPPING) & ~run & trk_stopped & hit_stopped;
+        end
+    end
+
+    // The hit stream alone has stopped: with RUN clear it takes no more
+    // beats, so the hit search may drop tracks that no hit event can meet.
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            hit_stream_stopped <= 1'b0;
+        end else begin
+            hit_stream_stopped <= (state == STOPPING) & ~run & hit_stopped;
         end
     end
 

@@ -161,6 +161,7 @@ module muskrat_tf #(
     logic [47:0]  window;
     logic [3:0]   dup_threshold;
     logic         intake_stopped;
+    logic         hit_stream_stopped;
     logic         pipeline_busy;
 
     logic         cfg_mem_request;
@@ -336,24 +337,25 @@ module muskrat_tf #(
     );
 
     intake_control u_intake_control (
-        .clk            (clk),
-        .rst            (intake_control_rst),
-        .run            (run),
-        .trk_beat       (trk_beat),
-        .trk_beat_tag   (trk_beat_tag),
-        .trk_beat_end   (trk_beat_end),
-        .trk_between    (trk_between),
-        .trk_next_valid (trk_next_valid),
-        .trk_next_tag   (trk_next_tag),
-        .hit_beat       (hit_beat),
-        .hit_beat_tag   (hit_beat_tag),
-        .hit_beat_end   (hit_beat_end),
-        .hit_between    (hit_between),
-        .hit_next_valid (hit_next_valid),
-        .hit_next_tag   (hit_next_tag),
-        .trk_run_allow  (trk_run_allow),
-        .hit_run_allow  (hit_run_allow),
-        .intake_stopped (intake_stopped)
+        .clk                (clk),
+        .rst                (intake_control_rst),
+        .run                (run),
+        .trk_beat           (trk_beat),
+        .trk_beat_tag       (trk_beat_tag),
+        .trk_beat_end       (trk_beat_end),
+        .trk_between        (trk_between),
+        .trk_next_valid     (trk_next_valid),
+        .trk_next_tag       (trk_next_tag),
+        .hit_beat           (hit_beat),
+        .hit_beat_tag       (hit_beat_tag),
+        .hit_beat_end       (hit_beat_end),
+        .hit_between        (hit_between),
+        .hit_next_valid     (hit_next_valid),
+        .hit_next_tag       (hit_next_tag),
+        .trk_run_allow      (trk_run_allow),
+        .hit_run_allow      (hit_run_allow),
+        .hit_stream_stopped (hit_stream_stopped),
+        .intake_stopped     (intake_stopped)
     );
 
     // ------------------------------------------------------------------------
@@ -454,6 +456,7 @@ module muskrat_tf #(
         .beat_truncated    (beat_truncated),
         .window            (window),
         .skip_marked       (skip_marked),
+        .hit_stopped       (hit_stream_stopped & ~hit_input_busy),
         .out_valid         (searched_valid),
         .out_ready         (searched_ready),
         .out_sector        (searched_sector),

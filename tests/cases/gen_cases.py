@@ -1013,6 +1013,44 @@ def case_run_stop(sectors, rng):
     case.hook(HOOK_STOP_INSIDE, segment, track_hold, hit_hold, track_end, hit_end, 3)
     case.op(OP_SEG_WAIT, 0, segment)
     case.check_counters()
+
+    # hit source skips the stop event B: B's tracks are dropped and C waits at both ports
+    a_tracks, a_hits = random_event(rng, case.memory, 25, [SECTOR_WORK_A], 3, windows)
+    b_tracks, _ = random_event(rng, case.memory, 26, [SECTOR_WORK_A], 3, windows)
+    c_tracks, c_hits = random_event(rng, case.memory, 27, [SECTOR_WORK_A], 3, windows)
+    track_beats = a_tracks + b_tracks + c_tracks
+    hit_beats = a_hits + c_hits
+
+    # B starts once A's results have left
+    track_gaps = [0] * len(track_beats)
+    track_gaps[len(a_tracks)] = 255
+    segment = case.add_segment(track_beats, hit_beats, track_gaps=track_gaps)
+    assert [tag for tag, _, _ in case.events[segment]] == [25, 27]
+    held = len(a_tracks) + len(b_tracks)
+    case.hook(HOOK_STOP_INSIDE, segment, held, len(a_hits), held, len(a_hits), 1)
+    case.op(OP_SEG_WAIT, 0, segment)
+    case.check_counters()
+
+    # stop event D without hit_tlast: E's waiting first beat cuts D's hits, and D's tracks are dropped
+    d_tracks, d_hits = random_event(rng, case.memory, 28, [SECTOR_WORK_A], 2, windows)
+    e_tracks, e_hits = random_event(rng, case.memory, 29, [SECTOR_WORK_A], 3, windows)
+    assert not any((beat["user"] >> 5) & 1 for beat in d_hits)
+    d_hits[-1] = dict(d_hits[-1], last=0)
+    track_beats = d_tracks + e_tracks
+    hit_beats = d_hits + e_hits
+
+    # the hook clears RUN only after these gaps, so D sits taken for 200 cycles first
+    track_gaps = [0] * len(track_beats)
+    track_gaps[len(d_tracks)] = 200
+    hit_gaps = [0] * len(hit_beats)
+    hit_gaps[len(d_hits)] = 200
+    loader_errors = case.counters["loader_errors"]
+    segment = case.add_segment(track_beats, hit_beats, track_gaps=track_gaps, hit_gaps=hit_gaps)
+    assert [tag for tag, _, _ in case.events[segment]] == [29]
+    assert case.counters["loader_errors"] == loader_errors + 1
+    case.hook(HOOK_STOP_INSIDE, segment, len(d_tracks), len(d_hits), len(d_tracks), len(d_hits), 0)
+    case.op(OP_SEG_WAIT, 0, segment)
+    case.check_counters()
     return case
 
 

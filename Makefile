@@ -91,7 +91,8 @@ CTS_INPUTS   = flow/backend.mk flow/cts_prepare.tcl flow/cts_repair.tcl flow/por
 ECO_INPUTS   = flow/eco_extract.tcl flow/eco.tcl flow/eco_route.tcl flow/timing_summary.tcl flow/correlation.tcl \
                flow/hold_cells.tcl
 HELD_INPUTS  = flow/eco_held_edit.tcl flow/eco_held_route.tcl flow/eco_splice.tcl flow/wire_steps.tcl \
-               flow/eco_route.tcl flow/timing_summary.tcl scripts/eco_route_check.tcl flow/hold_cells.tcl
+               flow/eco_route.tcl flow/timing_summary.tcl scripts/eco_route_check.tcl flow/hold_cells.tcl \
+               flow/eco_crop_route.tcl flow/eco_probe.tcl flow/eco_held_release.tcl scripts/eco_marker_classes.py
 FINAL_INPUTS = flow/final_timing.tcl
 VIEWS_INPUTS = flow/views.tcl constraints/shift.sdc
 
@@ -113,7 +114,7 @@ ECO_DIGEST   := $(call digest_code,$(ROUTE_DIGEST),$(ECO_INPUTS))
 # under 5).
 HELD_MARGIN  = 7
 HELD_PERCENT = 0.5
-HELD_DIGEST  := $(call digest_code,$(ECO_DIGEST) $(HELD_MARGIN) $(HELD_PERCENT),$(HELD_INPUTS))
+HELD_DIGEST  := $(call digest_code,$(ECO_DIGEST) $(HELD_MARGIN) $(HELD_PERCENT) release fixed,$(HELD_INPUTS))
 FINAL_DIGEST := $(call digest_code,$(HELD_DIGEST),$(FINAL_INPUTS))
 VIEWS_DIGEST := $(call digest_code,$(FINAL_DIGEST),$(VIEWS_INPUTS))
 
@@ -242,13 +243,17 @@ endef
 # wires moves a few arrivals; the held-wire round then repairs the
 # endpoints left under HELD_MARGIN (in run r18, a fit SRAM write enable at
 # -3.6 ps and an intake register at -1.0 ps, FF) and routes their nets
-# alone. Its result replaces 5_route.odb for the final stage.
+# alone by the release round, with the kept wires held as FIXED wiring. The
+# held-wire route with special wiring left a Corner Spacing marker between a
+# new and a held wire on M3 in run r25, which the release round frees and
+# routes again. Its result replaces 5_route.odb for the final stage.
 held: $(STAMPS)/held.$(HELD_DIGEST)
 
+$(STAMPS)/held.$(HELD_DIGEST): RELEASE_HELD = fixed
 $(STAMPS)/held.$(HELD_DIGEST): $(STAMPS)/eco.$(ECO_DIGEST)
 	rm -f $(STAMPS)/held.* $(STAMPS)/final.* $(STAMPS)/views.*
 	cp $(VIEWS)/eco.odb $(RESULTS)/5_4_round.odb
-	$(call held_round,5_4_held,5_4_round.odb,5_4_eco.spef,$(HELD_MARGIN),$(HELD_PERCENT))
+	$(call release_round,5_4_held,5_4_round.odb,5_4_eco.spef,$(HELD_MARGIN),$(HELD_PERCENT))
 	cp $(RESULTS)/5_4_held.odb $(RESULTS)/5_route.odb
 	touch $@
 
@@ -916,7 +921,9 @@ revision-touched-round:
 	$(call release_check_start,6_1_touched,6_0_base.odb) \
 	$(call release_passes,6_1_touched)
 
-# The held-wire round on the ECO revision's routed database, in the
-# revision's folders: called by eco-layout with ROUND_REVISION=eco
+# The held-wire round on the ECO revision's routed database, by the
+# release round as the base's, in the revision's folders: called by
+# eco-layout with ROUND_REVISION=eco
+revision-held-round: RELEASE_HELD = fixed
 revision-held-round:
-	$(call held_round,6_1_held,6_1_round.odb,6_1_round_before.spef,$(HELD_MARGIN),$(HELD_PERCENT))
+	$(call release_round,6_1_held,6_1_round.odb,6_1_round_before.spef,$(HELD_MARGIN),$(HELD_PERCENT))

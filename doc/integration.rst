@@ -162,62 +162,57 @@ captures, resets or loses its clock while ``scan_en`` is high.
 8. Figures of the last run
 ==========================
 
-The figures below are those of the final databases of run r23 (base)
-and run r24 (ECO revision), release 1.2, read from the clock report (``make clocks``)
-and the hand-off views (``make view-figures``, which reads the first entry
-of each Liberty table: the smallest load or input slew). The SRAM macros
-have a typical timing view only, which the constraints derate by 10% at
-the slow and fast corners, and their power is the stated 3 mW and 1.5 mW
-a macro, so every figure that passes through an SRAM (its setup and hold,
-the power and the IR drop) is an estimate.
+The figures below are those of the final databases of run r25, read from
+the clock report (``make clocks``) and the hand-off views (``make
+view-figures``, which reads the first entry of each Liberty table: the
+smallest load or input slew). The SRAM macros have a typical timing view
+only, which the constraints derate by 10% at the slow and fast corners,
+and their power is the stated 3 mW and 1.5 mW a macro, so every figure
+that passes through an SRAM (its setup and hold, the power and the IR
+drop) is an estimate.
 
 ============================================ ========== ========== ==========
 Figure, base revision                        Slow       Typical    Fast
 ============================================ ========== ========== ==========
-``clk`` insertion delay, mean of registers   430 ps     --         268 ps
-``clk`` skew at the registers                163 ps     --         123 ps
-clock-to-output, ``trk_out_tvalid``          794 ps     610 ps     504 ps
-hold requirement, ``trk_in_tvalid``          337 ps     254 ps     206 ps
-setup requirement, ``trk_in_tvalid``         -98 ps     -88 ps     -82 ps
+``clk`` insertion delay, mean of registers   439 ps     --         273 ps
+``clk`` skew at the registers                119 ps     --         88 ps
+clock-to-output, ``trk_out_tvalid``          819 ps     617 ps     501 ps
+hold requirement, ``trk_in_tvalid``          329 ps     246 ps     200 ps
+setup requirement, ``trk_in_tvalid``         -119 ps    -101 ps    -91 ps
 ============================================ ========== ========== ==========
 
-Release 1.1 repairs hold with the kit's delay cells, which put more
-delay on the output paths at the slow corner than the buffer chains of
-release 1.0: the clock-to-output of ``trk_out_tvalid`` rose from 715 ps
-to 794 ps there (464 to 504 ps at fast), still inside the block's output
-budget of section 6 (794 ps less 430 ps of insertion). A chip built
-against release 1.0's views must be timed again with these.
+The clock-to-output stays inside the block's output budget of section 6
+(819 ps less 439 ps of insertion). A chip built against the views of an
+earlier release must be timed again with these.
 
-The ECO revision's views give the base's figures to 0.1 ps (run r24),
-as the next table shows: its stage routes only the nets that the change
-touches, so the output and input paths keep the base's cells and wires
-(in release 1.1 the revision's route of every signal wire moved them by
-up to 3 ps). Its clock tree is the base's, with two flops added on
-existing leaves, and the sign-off run gives the same insertion delay
-(430 ps at the slow corner) and a skew of 164 ps.
+The ECO revision's views give the base's figures to 0.3 ps, as the next
+table shows: its stage routes only the nets that the change touches and a
+few that the route's checker names, so the output and input paths keep the
+base's cells and wires. Its clock tree is the base's, with two flops added
+on existing leaves, and the sign-off run gives the same insertion delay
+(439 ps at the slow corner) and a skew of 119 ps.
 
 ============================================ ========== ========== ==========
 Figure, ECO revision                         Slow       Typical    Fast
 ============================================ ========== ========== ==========
-clock-to-output, ``trk_out_tvalid``          794 ps     610 ps     504 ps
-hold requirement, ``trk_in_tvalid``          337 ps     254 ps     206 ps
-setup requirement, ``trk_in_tvalid``         -98 ps     -88 ps     -82 ps
+clock-to-output, ``trk_out_tvalid``          819 ps     617 ps     501 ps
+hold requirement, ``trk_in_tvalid``          329 ps     246 ps     200 ps
+setup requirement, ``trk_in_tvalid``         -120 ps    -102 ps    -92 ps
 ============================================ ========== ========== ==========
 
-Supply, from the sign-off runs of both revisions: a static drop of 0.65%
-(4.53 mV) of the 0.7 V supply at the worst cell, with the M7 straps held
-at the supply, for 90.5 mW on the workload (74.0 mW of it in the SRAMs,
+Supply, from the sign-off runs of both revisions: a static drop of 0.64%
+(4.49 mV) of the 0.7 V supply at the worst cell, with the M7 straps held
+at the supply, for 90.6 mW on the workload (74.0 mW of it in the SRAMs,
 from their stated figures). Against the specification's 3% a rail, the
 block takes 22% of the budget, and the chip's grid down to M7 may take
-the remaining 2.35% (16.5 mV).
+the remaining 2.36% (16.5 mV).
 
 The timing-view figures include the block's clock insertion delay, since
 the views are referred to the ``clk`` pin. A negative setup requirement
 means that the data may arrive after the edge at the pin.
 
-The block's own hold margin at the fast corner is +4.6 ps in the base
-(sign-off, run r23) and +3.3 ps in the ECO revision (sign-off, run r24;
-+3.7 ps in release 1.1, +2.1 and +1.1 ps in release 1.0). Flat timing of a chip with the block's netlist and
+The block's own hold margin at the fast corner is +7.5 ps in the base
+and +7.0 ps in the ECO revision (sign-off, run r25). Flat timing of a chip with the block's netlist and
 SPEF can read hold inside a block a few picoseconds worse than the block
 alone, so the chip's flat hold analysis must include the block's
 internal paths and not rely on the timing views alone.

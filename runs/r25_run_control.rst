@@ -246,8 +246,8 @@ minutes):
    PASS  record       18 of 18 items passed, 0 s
    SIGNOFF PASS muskrat_tf: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-The revision's release run was not run in the time left, so run r25 is
-not released. CI (``.ci/run`` in a clean clone at f9798ec with an empty
+The revision's release run (``signoff run signoff/muskrat_tf_eco.toml
+--release -j 10``, alone on the machine, 20 minutes) gave ``SIGNOFF PASS muskrat_tf_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults``. CI (``.ci/run`` in a clean clone at f9798ec with an empty
 home) passed in 14 minutes, beside the revision's layout stage and the
 base's release run. The base's hand-off views were built one session a
 corner and read back (VIEWS CHECK PASS, each of 4 damaged copies fails;

@@ -18,9 +18,9 @@ unit.
 
 ## Status
 
-**Both revisions were rebuilt from synthesis in run r25
-(runs/r25_run_control.rst) after a run control fix in the RTL, and signed
-off again.** The base passes the sign-off command (`SIGNOFF PASS
+**Released as 1.3 (tag `v1.3`).** Both revisions were rebuilt from
+synthesis in run r25 (runs/r25_run_control.rst) after a run control fix
+in the RTL, and signed off again. The base passes the sign-off command (`SIGNOFF PASS
 muskrat_tf: 28 passed; not applicable: frozen, antenna, rebuilt, levels,
 faults, record`, `make signoff-base SIGNOFF_JOBS=6 SIGNOFF_ARGS=--record`
 at 358947b, 46 minutes with the own checks) and its own checks.
@@ -30,8 +30,7 @@ faults, record`, `make signoff-eco SIGNOFF_JOBS=8 SIGNOFF_ARGS=--record`
 at 358947b, 27 minutes for the command) with its own checks. The base
 also passes its release bars (`SIGNOFF PASS muskrat_tf: 29 passed; not
 applicable: frozen, antenna, rebuilt, levels, faults`, 51 minutes at 3
-jobs); the revision's release run was not run in the time left, so run
-r25 is not released.
+jobs), and so does the revision (`SIGNOFF PASS muskrat_tf_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults`, 20 minutes at 10 jobs).
 
 Run r25 in short:
 - RTL (commit 4d1a077): with `CTRL.RUN` cleared, a track event whose hit
@@ -55,7 +54,8 @@ Run r25 in short:
   routed database before the ECO stage's repair.
 
 Releases 1.0 (tag `v1.0`, run r22), 1.1 (`v1.1`, run r23) and 1.2
-(`v1.2`, run r24) stand at their tags, with the RTL before the fix.
+(`v1.2`, run r24) stand at their tags, with the RTL before the fix. The
+`v1.3` tag is on the commit that records run r25's release runs.
 
 The RTL was frozen at commit f4f8fb1 and has changed once since, at
 4d1a077, for the failing run control sequences above. The core was sized
@@ -99,7 +99,7 @@ the base's release run (run r25).
 | Detailed routing | clean, in reasonable time | 0 violations; first route 35.0 min at 14 threads, 31.7 GB peak (15,021 violations after the first iteration); the ECO round's repair and route of every signal wire 38.8 min; the held round by the release round 22 min (13 nets, router 9.9 min at 8 threads) | 358947b, r25 | closed |
 | Repair on the routed database | a few hundred buffers routed in 30 min | held rounds by the release round with FIXED kept wiring in run r25: base 5 delay cells, 13 nets, 22 min (router 9.9 min at 8 threads, 0 markers); revision 26 cells, 54 nets, 26 min (router 11.1 min). Trial on r23's final database (`make eco-repair-trial-fixed`, 10 ps, 1%, run r24): 314 cells, 646 nets routed in 20.5 to 21.6 min at 8 threads with 0 router markers and no kept net changed, the round 34 min; its result passed the sign-off command's drc, routing and slack checks. The base's ECO stage still routes every signal wire (645 cells at 9 ps, 38.8 min in r25) | 358947b, r25; aeff224, cb415b2, r24 | open (base's ECO stage not switched) |
 | Whole sign-off run, base | SIGNOFF PASS | SIGNOFF PASS muskrat_tf: 28 passed; 6 not applicable (`--record`, 46 min with the own checks at 6 jobs); release bars: SIGNOFF PASS muskrat_tf: 29 passed; 5 not applicable (51 min at 3 jobs, beside the revision's layout); own checks pass | 358947b, r25 | closed |
-| ECO revision | SIGNOFF PASS | SIGNOFF PASS muskrat_tf_eco: 29 passed; 5 not applicable (`--record`, 27 min for the command at 8 jobs). Setup +22.6 / +169.9 / +230.3 ps (shift +664.0 / +766.2 / +818.8), hold +19.8 / +13.8 / +7.0 ps at SS / TT / FF, both modes, TNS 0; 122 cells added (2 flops), 22 removed, 0 moved or resized; the 213 touched nets and 13 kept nets that markers named (one a clock leaf net) routed by the touched-net round in 43 min (three passes, 27.7 min in the router at 8 threads, 20.4 GB), then the held round (26 cells, 54 nets, 26 min); 298 nets routed again by the sign-off command's count; clock slew 54.3 ps (base 38.7 ps); own checks pass (scan shift through the revision's chains, reduced and full netlist, 12,224 scan flops in chains, each failing on its cut copy; SLVT share 22.28% of 70,673 cells); release bars not run | 358947b, r25 | closed (release bars not run) |
+| ECO revision | SIGNOFF PASS | SIGNOFF PASS muskrat_tf_eco: 29 passed; 5 not applicable (`--record`, 27 min for the command at 8 jobs). Setup +22.6 / +169.9 / +230.3 ps (shift +664.0 / +766.2 / +818.8), hold +19.8 / +13.8 / +7.0 ps at SS / TT / FF, both modes, TNS 0; 122 cells added (2 flops), 22 removed, 0 moved or resized; the 213 touched nets and 13 kept nets that markers named (one a clock leaf net) routed by the touched-net round in 43 min (three passes, 27.7 min in the router at 8 threads, 20.4 GB), then the held round (26 cells, 54 nets, 26 min); 298 nets routed again by the sign-off command's count; clock slew 54.3 ps (base 38.7 ps); own checks pass (scan shift through the revision's chains, reduced and full netlist, 12,224 scan flops in chains, each failing on its cut copy; SLVT share 22.28% of 70,673 cells); release bars: SIGNOFF PASS muskrat_tf_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults (20 min at 10 jobs) | 358947b, r25 | closed |
 | Hand-off views, ECO revision | built and read back | built from the revision's final database, one session a corner: VIEWS CHECK PASS, each of 4 damaged copies fails; clock to `trk_out_tvalid` 818.8 / 616.8 / 500.5 ps, within 0.3 ps of the base's | 358947b, r25 | closed |
 | Hand-off views, base | built and read back | GDS, LEF, Liberty and SPEF at three corners (one session a corner), netlist, SDC of both modes, from the final database; VIEWS CHECK PASS, and each of 4 damaged copies fails; clock to `trk_out_tvalid` 819.0 / 617.1 / 500.7 ps (r23: 793.8 / 609.6 / 504.0) | 358947b, r25 | closed |
 

@@ -825,15 +825,25 @@ module muskrat_tf_tb;
     apb_check(REG_ADDR, 32'h0000_2A5A);
   endtask
 
+  // Parameters: segment, track and hit beats before the hold, track and hit
+  // beats when both streams have stopped, events out, and optionally the
+  // cycles to hold after RUN is cleared (20 without it). With that last
+  // parameter STATUS is read throughout the hold.
   task automatic hook_stop();
     int segment;
     int track_base;
     int hit_base;
+    int track_end;
+    int hit_end;
     int stop_events;
     int first_event;
+    longint hold_end;
+    logic [31:0] status;
     segment = int'(parameters[0]);
     track_base = first_track(segment);
     hit_base = first_hit(segment);
+    track_end = track_base + int'(parameters[3]);
+    hit_end = hit_base + int'(parameters[4]);
     stop_events = int'(parameters[5]);
     track_hold = track_base + int'(parameters[1]);
     hit_hold = hit_base + int'(parameters[2]);
@@ -841,15 +851,29 @@ module muskrat_tf_tb;
     start_segment(segment);
     while (!(track_waiting && hit_waiting)) @(negedge clk);
     apb_write(REG_CTRL, 0);
-    repeat (20) @(negedge clk);
+    if (parameters.size() > 6) begin
+      // IDLE stays clear while either stream has yet to take beats of the stop event
+      hold_end = cycle + longint'(parameters[6]);
+      while (cycle < hold_end) begin
+        apb_read(REG_STATUS, status);
+        if (status[0] && (track_index != track_end || hit_index != hit_end))
+          fail($sformatf("RUN cleared: STATUS.IDLE set with %0d of %0d track and %0d of %0d hit beats taken",
+                         track_index - track_base, parameters[3], hit_index - hit_base, parameters[4]));
+      end
+    end else begin
+      repeat (20) @(negedge clk);
+    end
     track_hold = -1;
     hit_hold = -1;
     wait_idle();
+    if (track_index != track_end || hit_index != hit_end)
+      fail($sformatf("RUN cleared: STATUS.IDLE set with %0d of %0d track and %0d of %0d hit beats taken",
+                     track_index - track_base, parameters[3], hit_index - hit_base, parameters[4]));
     repeat (200) @(negedge clk);
-    if (track_index != track_base + int'(parameters[3]))
+    if (track_index != track_end)
       fail($sformatf("RUN cleared: track stream stopped after %0d beats, expected %0d",
                      track_index - track_base, parameters[3]));
-    if (hit_index != hit_base + int'(parameters[4]))
+    if (hit_index != hit_end)
       fail($sformatf("RUN cleared: hit stream stopped after %0d beats, expected %0d",
                      hit_index - hit_base, parameters[4]));
     if (events_checked - first_event != stop_events)

@@ -871,6 +871,7 @@ def case_constants(sectors, rng):
     # traffic, with constant access refused while running
     case.configure(windows)
     case.write(model.REG_CTRL, 1)
+    case.read(model.REG_STATUS, 0)
     case.run_segment([empty_track_beat(31)], [empty_hit_beat(31)])
     tracks, hits = random_events(rng, case.memory, 0, 2, [SECTOR_DIRECT], 12, windows)
     segment = case.add_segment(tracks, hits)
@@ -908,6 +909,8 @@ def case_constants(sectors, rng):
     case.load_words([(2, 17 * SECTOR_DIRECT + 3, rewritten), (6, 17 * SECTOR_DIRECT + 16, corrupt)])
     case.read_words([(2, 17 * SECTOR_DIRECT + 3), (6, 17 * SECTOR_DIRECT + 16)])
     case.write(model.REG_CTRL, 1)
+    case.read(model.REG_STATUS, 0)
+    case.op(OP_WRITE_ERR, model.REG_CONST_DATA_LO, 0)
     tracks, hits = random_events(rng, case.memory, 5, 2, [SECTOR_DIRECT], 6, windows)
     segment = case.run_segment(tracks, hits)
     assert all(result["parity"] for _, _, kept in case.events[segment] for result in kept)
@@ -1049,6 +1052,34 @@ def case_run_stop(sectors, rng):
     assert [tag for tag, _, _ in case.events[segment]] == [29]
     assert case.counters["loader_errors"] == loader_errors + 1
     case.hook(HOOK_STOP_INSIDE, segment, len(d_tracks), len(d_hits), len(d_tracks), len(d_hits), 0)
+    case.op(OP_SEG_WAIT, 0, segment)
+    case.check_counters()
+
+    # the hit stream has taken all of the stop event G while the track source waits before it:
+    # STATUS is read for 600 cycles after RUN is cleared, in which F's results leave, and IDLE
+    # stays clear until G's tracks have been taken
+    f_tracks, f_hits = random_event(rng, case.memory, 30, [SECTOR_WORK_A], 3, windows)
+    g_tracks, g_hits = random_event(rng, case.memory, 31, [SECTOR_WORK_A], 3, windows)
+    h_tracks, h_hits = random_event(rng, case.memory, 0, [SECTOR_WORK_A], 3, windows)
+    segment = case.add_segment(f_tracks + g_tracks + h_tracks, f_hits + g_hits + h_hits)
+    assert [tag for tag, _, _ in case.events[segment]] == [30, 31, 0]
+    case.hook(HOOK_STOP_INSIDE, segment, len(f_tracks), len(f_hits) + len(g_hits),
+              len(f_tracks) + len(g_tracks), len(f_hits) + len(g_hits), 2, 600)
+    case.op(OP_SEG_WAIT, 0, segment)
+    case.check_counters()
+
+    # the same stop with the track source silent for 255 cycles before the stop event J, once the
+    # hold ends: I's results leave in the gap, and IDLE read while waiting for it fails the hook
+    i_tracks, i_hits = random_event(rng, case.memory, 1, [SECTOR_WORK_A], 3, windows)
+    j_tracks, j_hits = random_event(rng, case.memory, 2, [SECTOR_WORK_A], 3, windows)
+    k_tracks, k_hits = random_event(rng, case.memory, 3, [SECTOR_WORK_A], 3, windows)
+    track_beats = i_tracks + j_tracks + k_tracks
+    track_gaps = [0] * len(track_beats)
+    track_gaps[len(i_tracks)] = 255
+    segment = case.add_segment(track_beats, i_hits + j_hits + k_hits, track_gaps=track_gaps)
+    assert [tag for tag, _, _ in case.events[segment]] == [1, 2, 3]
+    case.hook(HOOK_STOP_INSIDE, segment, len(i_tracks) - 1, len(i_hits) + len(j_hits),
+              len(i_tracks) + len(j_tracks), len(i_hits) + len(j_hits), 2)
     case.op(OP_SEG_WAIT, 0, segment)
     case.check_counters()
     return case

@@ -975,6 +975,12 @@ def case_backpressure(sectors, rng):
     return case
 
 
+def three_events(case, rng, first_tag, windows):
+    """Three events of 3 tracks in sector A with consecutive tags, as (track beats, hit beats)."""
+    return [random_event(rng, case.memory, (first_tag + number) % 32, [SECTOR_WORK_A], 3, windows)
+            for number in range(3)]
+
+
 def case_run_stop(sectors, rng):
     case = Case("run_stop", rng)
     windows = (300, 250, 250, 400)
@@ -1018,9 +1024,7 @@ def case_run_stop(sectors, rng):
     case.check_counters()
 
     # hit source skips the stop event B: B's tracks are dropped and C waits at both ports
-    a_tracks, a_hits = random_event(rng, case.memory, 25, [SECTOR_WORK_A], 3, windows)
-    b_tracks, _ = random_event(rng, case.memory, 26, [SECTOR_WORK_A], 3, windows)
-    c_tracks, c_hits = random_event(rng, case.memory, 27, [SECTOR_WORK_A], 3, windows)
+    (a_tracks, a_hits), (b_tracks, _), (c_tracks, c_hits) = three_events(case, rng, 25, windows)
     track_beats = a_tracks + b_tracks + c_tracks
     hit_beats = a_hits + c_hits
 
@@ -1058,9 +1062,7 @@ def case_run_stop(sectors, rng):
     # the hit stream has taken all of the stop event G while the track source waits before it:
     # STATUS is read for 600 cycles after RUN is cleared, in which F's results leave, and IDLE
     # stays clear until G's tracks have been taken
-    f_tracks, f_hits = random_event(rng, case.memory, 30, [SECTOR_WORK_A], 3, windows)
-    g_tracks, g_hits = random_event(rng, case.memory, 31, [SECTOR_WORK_A], 3, windows)
-    h_tracks, h_hits = random_event(rng, case.memory, 0, [SECTOR_WORK_A], 3, windows)
+    (f_tracks, f_hits), (g_tracks, g_hits), (h_tracks, h_hits) = three_events(case, rng, 30, windows)
     segment = case.add_segment(f_tracks + g_tracks + h_tracks, f_hits + g_hits + h_hits)
     assert [tag for tag, _, _ in case.events[segment]] == [30, 31, 0]
     case.hook(HOOK_STOP_INSIDE, segment, len(f_tracks), len(f_hits) + len(g_hits),
@@ -1070,9 +1072,7 @@ def case_run_stop(sectors, rng):
 
     # the same stop with the track source silent for 255 cycles before the stop event J, once the
     # hold ends: I's results leave in the gap, and IDLE read while waiting for it fails the hook
-    i_tracks, i_hits = random_event(rng, case.memory, 1, [SECTOR_WORK_A], 3, windows)
-    j_tracks, j_hits = random_event(rng, case.memory, 2, [SECTOR_WORK_A], 3, windows)
-    k_tracks, k_hits = random_event(rng, case.memory, 3, [SECTOR_WORK_A], 3, windows)
+    (i_tracks, i_hits), (j_tracks, j_hits), (k_tracks, k_hits) = three_events(case, rng, 1, windows)
     track_beats = i_tracks + j_tracks + k_tracks
     track_gaps = [0] * len(track_beats)
     track_gaps[len(i_tracks)] = 255

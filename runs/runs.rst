@@ -33,6 +33,7 @@ r22   b4370cc GDS, release   +73.8     0          +2.1      0        0     47,81
 r23   0a48005 GDS, release   +71.3     0          +4.6      0        0     47,702
 r24   cb415b2 ECO sign-off   +71.2     0          +3.3      0        0     47,710
 r25   358947b GDS, sign-off  +22.7     0          +7.5      0        0     47,692
+r26   6e2d293 GDS, sign-off  +22.7     0          +7.5      0        0     47,692
 ===== ======= ============== ========= ========== ========= ======== ===== ==========
 
 Runs r01 and r02 are at 16 fit lanes, the others at 8. Runs r06 and r08
@@ -81,7 +82,11 @@ revision's sign-off run's (cell area plus macros); the trial's result
 passed the sign-off command's slack, drc and routing checks (+71.3 ps,
 +4.4 ps). Run r25 rebuilt both revisions from synthesis after the run
 control fix in the RTL (runs/r25_run_control.rst); its figures are the
-base's sign-off run's, and its area the cell area plus macros. Run r20's trials ran at
+base's sign-off run's, and its area the cell area plus macros. Run r26
+added bench checks and rebuilt the base from an empty build folder at
+6e2d293 with the same RTL and flow (runs/r26_stop_status.rst); its
+figures are the flow's held round and the sign-off command's, equal to
+run r25's. Run r20's trials ran at
 commits that are not in the history; 6caa937 holds the last version of
 their scripts (see the run record).
 The hold misses of r02 and r04 are the fit macros' 50 ps hold requirement

@@ -18,6 +18,20 @@ unit.
 
 ## Status
 
+Run r26 (runs/r26_stop_status.rst, commit b203b84) changed the testbench
+and its cases only: `STATUS.IDLE` is now read with `RUN` set and nothing
+in flight, and while the track stream has yet to take a stop event that
+the hit stream has taken, so a fault that lets `IDLE` follow the hit
+stream's stop rule alone fails two bench runs. The RTL is that of
+4d1a077. At 6e2d293 the bench, the ECO revision's bench, mutants and
+coverage of both pass; CI passed at b203b84 in 36 minutes, beside the
+base's rebuild. The base, rebuilt from an empty build folder at 6e2d293,
+gives run r25's figures (first route 15,021 violations after its first
+iteration, +22.7 ps setup at SS and +7.5 ps hold at FF after the held
+round). The sign-off command passes on it at 6e2d293 (`SIGNOFF PASS muskrat_tf: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`, 41 minutes at 12 jobs), its gate simulation running the new cases (20 of 20) and its record check matching runs/signoff.csv (18 of 18); the own layout checks were not run on this database. The ECO revision's layout was not rebuilt on this machine, so its
+gate simulation with the new cases was not run; its figures below are
+run r25's.
+
 **Released as 1.3 (tag `v1.3`).** Both revisions were rebuilt from
 synthesis in run r25 (runs/r25_run_control.rst) after a run control fix
 in the RTL, and signed off again. The base passes the sign-off command (`SIGNOFF PASS
@@ -70,8 +84,8 @@ and run that produced it. The base's stages are run r25's: synthesis to
 the ECO stage at the stage inputs of 4d1a077, the held-wire round and the
 final database at 358947b. Each stage is keyed by the content of its
 inputs, so `make` at the newest commit reuses all of them. CI (`.ci/run`, a clean clone with an empty home)
-passed at f9798ec in 14 minutes, beside the revision's layout stage and
-the base's release run (run r25).
+passed at b203b84 in 36 minutes, beside the base's rebuild (run r26);
+at f9798ec in 14 minutes (run r25).
 
 | Target | Limit | Measured | Commit, run | State |
 |---|---|---|---|---|
@@ -90,7 +104,7 @@ the base's release run (run r25).
 | Clock pins on trunk nets, clock slew | none; at most 60 ps | none (own report, and it fails on a copy with a trunk sink); clock slew 38.7 ps; sign-off clocks pass | 358947b, r25 | closed |
 | Capacitance, slew, port buffers | within Liberty, a buffer at every port | sign-off electrical pass | 358947b, r25 | closed |
 | Clock skew and insertion | reported | 118.8 ps skew and 438.7 ps mean at SS, 88.3 ps and 272.8 ps at FF (sign-off and own report); clock slew 38.7 ps; port-register skew 30.7 ps | 358947b, r25 | measured |
-| Testbench, workload trace, coverage, mutants | pass | bench 14 of 14 (run_stop with the two stop sequences), coverage (lines 99.8%, branches 98.9%) and mutants (96.7%, control 100%) pass, two known survivors | 358947b, r25 | closed |
+| Testbench, workload trace, coverage, mutants | pass | bench 14 of 14 (run_stop with seven stops, two of them with `STATUS.IDLE` read while the track stream has yet to take the stop event), ECO revision 16 of 16; coverage (lines 99.80%, branches 99.10%) and mutants (96.67%, control 95.0%) pass, the two known survivors; a fault that lets `IDLE` follow the hit stream alone fails constants and run_stop | b203b84, r26 | closed |
 | Gate simulation, equivalence, RTL, size, structure, crossings | pass | pass on the final netlist | 358947b, r25 | closed |
 | DRC, routing | clean | 0 markers on the kit deck (58,895 markers in the rules that stock blocks break, not judged); routing pass (router's checker afresh, opens, shorts) | 358947b, r25 | closed |
 | LVS | clean | pass (metal and vias traced to the cells' pins; the kit has no LVS deck) | 358947b, r25 | closed |
